@@ -97,6 +97,134 @@ proc share {counts unit flavour} {
     return [expr {$cells ? 100.0 * $count / $cells : 0.0}]
 }
 
+# REPAIR BY VT
+
+# Extracted slack at the routed database fell 77 ps below the global-route estimate in run full-2 (-66.8 ps setup at SS,
+# -5.0 ps hold at FF), and timing repair there needs new cells and new routing. A cell and its Vt twins share one
+# footprint and one pin layout, so a swap needs neither: setup misses take the SLVT twin of every cell on their paths, and
+# hold misses the next slower twin of the cells on theirs, where setup through the cell allows.
+
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        # A port has no instance.
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {![dict exists $::clock_cells $inst]} {
+            dict set cells $inst 1
+        }
+    }
+    return [dict keys $cells]
+}
+
+proc paths_cells {paths} {
+    set cells {}
+    foreach path $paths {
+        foreach inst [path_cells $path] {
+            dict set cells $inst 1
+        }
+    }
+    return [dict keys $cells]
+}
+
+proc twin {inst flavour} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base]} {
+        return NULL
+    }
+    if {[regexp {^(TAP|FILL|DECAP|ICG)} $base]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+}
+
+proc flavour {inst} {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        return ""
+    }
+    return $flavour
+}
+
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
+}
+
+proc hold_paths {limit} {
+    set paths {}
+    foreach scene {slow fast} {
+        lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $limit]
+    }
+    return $paths
+}
+
+set setup_target 5.0
+set start_hold [worst_hold]
+set hold_floor [expr {min(0.0, $start_hold)}]
+lappend report [timing_line "before repair"]
+set faster 0
+for {set round 1} {$round <= 6 && [sta::worst_slack -scene slow -max] < $setup_target} {incr round} {
+    # Paths are all read before any swap, since a swap leaves the timer's paths stale.
+    set swapped {}
+    foreach inst [paths_cells [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 2 \
+            -slack_max $setup_target]] {
+        if {[flavour $inst] eq "SL"} continue
+        set master [twin $inst SL]
+        if {$master eq "NULL"} continue
+        dict set swapped $inst [$inst getMaster]
+        $inst swapMaster $master
+    }
+    # A faster cell can break hold on another path: cells on paths below the hold floor go back.
+    set back 0
+    for {set pass 0} {$pass < 4 && [worst_hold] < $hold_floor} {incr pass} {
+        foreach inst [paths_cells [hold_paths $hold_floor]] {
+            if {[dict exists $swapped $inst] && [$inst getMaster] ne [dict get $swapped $inst]} {
+                $inst swapMaster [dict get $swapped $inst]
+                incr back
+            }
+        }
+    }
+    incr faster [expr {[dict size $swapped] - $back}]
+    lappend report [format "%s  %d cells to SLVT, %d taken back" [timing_line "setup round $round"] [dict size $swapped] $back]
+    puts [lindex $report end]
+    if {![dict size $swapped]} break
+}
+
+set slower 0
+set steps {SL L L R}
+# One cell at a time, and kept only where worst setup and hold both hold: in a first version that swapped a round's cells
+# together, 44 swaps took setup from +5.9 to -960 ps with no swapped cell's own output below 0.
+for {set round 1} {$round <= 4 && [worst_hold] < 0} {incr round} {
+    set selected {}
+    foreach inst [paths_cells [hold_paths 0.0]] {
+        if {[flavour $inst] in {R ""} || [cell_slack $inst] < 40.0} continue
+        set master [twin $inst [dict get $steps [flavour $inst]]]
+        if {$master ne "NULL"} {
+            lappend selected $inst $master
+        }
+    }
+    set kept 0
+    set back 0
+    foreach {inst master} $selected {
+        set setup_before [sta::worst_slack -scene slow -max]
+        set hold_before [worst_hold]
+        set original [$inst getMaster]
+        $inst swapMaster $master
+        if {[sta::worst_slack -scene slow -max] < min($setup_before, $setup_target) || [worst_hold] < $hold_before} {
+            $inst swapMaster $original
+            incr back
+        } else {
+            incr kept
+        }
+    }
+    incr slower $kept
+    lappend report [format "%s  %d cells one Vt slower, %d taken back" [timing_line "hold round $round"] [expr {$kept + $back}] $back]
+    puts [lindex $report end]
+    if {!$kept} break
+}
+lappend report [format "Vt repair: %d cells faster, %d slower" $faster $slower]
+lappend report ""
+
 # ROUNDS
 
 # Each round swaps every cell with more slack than the round's floor, then takes back swapped cells that fell below the
