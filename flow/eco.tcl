@@ -42,12 +42,13 @@ puts "[dict size $drc_nets] nets with routing violations after detailed routing"
 
 # REPAIR
 
-# Timing repair on the routed database stopped in run full-2 with RSZ-0074 (no global route to build a net's tree from,
-# after global_route -start_incremental on a database read from disk), and the reroute of the nets above then stopped
-# with DRT-1231 (a pin without an access point) in the router's first pass. Until both are solved the stage passes the
-# database on unchanged; ECO_REROUTE=1 runs the reroute. The misses stand in the stage's gate file.
+# Timing is repaired before this stage, by Vt swaps that need no new routing (flow/vt_swap.tcl): repair_timing on the
+# routed database stopped in run full-2 with RSZ-0074 (no global route to build a net's tree from, after
+# global_route -start_incremental on a database read from disk). With ECO_REROUTE=1, which flow/flow.mk sets on the first
+# try, the nets above are routed again; where the router stops with DRT-1231 (a pin without an access point) on a net
+# that was not touched, that net loses its wires too and the router starts again. Misses stand in the stage's gate file.
 set markers [regexp -all -line {^\s*violation type:} [read_file $drc_report]]
-if {![dict size $drc_nets] || ![info exists ::env(ECO_REROUTE)]} {
+if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
     puts "the database passes unchanged"
 } else {
     set before {}
@@ -101,14 +102,37 @@ if {![dict size $drc_nets] || ![info exists ::env(ECO_REROUTE)]} {
     global_route -end_incremental
 
     set violations $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).drc.rpt
-    detailed_route -output_drc $violations -verbose 1
+    # The router can stop in its first pass with DRT-1231 on a pin of a net that was not touched. That net loses its
+    # wires too, and the router starts again, at most four times.
+    for {set attempt 1} {1} {incr attempt} {
+        # The error's own text names only its code; the pin is in the log.
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $violations -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+            error "detailed routing in the ECO failed: $message"
+        }
+        set pin_name [string map {\\ {}} $pin_name]
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "DRT-1231 names $pin_name, which is on no net"
+        }
+        set net [$iterm getNet]
+        puts "DRT-1231 on $pin_name: net [$net getName] loses its wires, attempt [expr {$attempt + 1}]"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     set markers [regexp -all -line {^\s*violation type:} [read_file $violations]]
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     check_placement -verbose
 }
 
 stage_gate [expr {$setup >= 0 && $hold >= 0 && $markers == 0}] \
-    [format "extracted setup %.1f ps and hold %.1f ps, not repaired; %d routing violations" $setup $hold $markers]
+    [format "extracted setup %.1f ps and hold %.1f ps at the stage's input; %d routing violations" $setup $hold $markers]
 
 check_supplies
 check_constraints
