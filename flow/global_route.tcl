@@ -86,7 +86,8 @@ write_congestion $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).congestion.boxes
 # REPAIR WITH ROUTED PARASITICS
 
 estimate_parasitics -global_routing
-repair_design
+# 20% below the slew limit, as at placement: detailed routing adds detours that the global route does not show.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
