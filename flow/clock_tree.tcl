@@ -125,56 +125,11 @@ foreach {sram net} $srams {
 global_connect
 repair_clock_nets
 
-# LEAF DRIVERS
-
-# The tree builder leaves a buffer at its branch point, which for a gated clock with few sinks lay 25 to 52 um from the
-# sinks that it drives. The global router gives such leaf nets the signal layers, not the clock's M5 to M7: in run
-# full-2 the nine registers of occupancy row 2 hung on 40 um of M3 (about 31 ohm/um) from a buffer at x = 65 um, 36 um
-# west of them, and saw 107 ps of clock slew at SS after routing. Each buffer whose loads are all register or clock-gate
-# clock pins moves to their centre when it lies more than 15 um away; the wire then runs on its input net, from a
-# strong buffer to a single load.
-proc load_centre {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
-            return {}
-        }
-        set box [$inst getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {![llength $xs]} {
-        return {}
-    }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-set moved 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-    set target [load_centre $net]
-    if {![llength $target]} continue
-    lassign $target x y
-    set box [$inst getBBox]
-    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-    if {$distance <= 15 * $units} continue
-    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-    puts [format "leaf driver %s moved %.1f um to its loads" [$inst getName] [expr {$distance / double($units)}]]
-    incr moved
-}
-puts "$moved leaf drivers moved to their loads"
-
 # LEAF SPLITTING
 
 # A gated clock with few sinks gets few levels, so one of its leaves can span 150 um: in the first pass the quantizer's
 # stage registers saw 150 to 187 ps of clock slew, against sign-off's 60 ps at the typical corner. The slew there comes
-# from the wire: estimated on M5 (about 19 ohm and 0.17 fF a micron), nets of 70 um gave 26 ps and one of 150 um 187. Each net
+# from the wire (about 19 ohm and 0.17 fF a micron on M5): nets of 70 um gave 26 ps, one of 150 um gave 187. Each net
 # into clock pins whose loads see more than 58 ps at the slow corner (about 52 at the typical one) is therefore rebuilt
 # as a small tree of LVT buffers: a net wider than the span (driver and loads) or with too many loads is halved along its
 # longer side, each half getting a buffer at its centre (see split_net). A slow clock gate driving registers becomes an
@@ -281,8 +236,6 @@ proc split_net {net depth} {
     split_net [leaf_buffer $net $loads [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]] [expr {$depth + 1}]
 }
 
-# Leaf nets are estimated on M3, whose resistance (36 ohm/um) is about that of the layers that the router gives them.
-set_wire_rc -clock -layer M3
 # Two passes: a net can become slow once the buffers above it have changed.
 for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
@@ -320,7 +273,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
 }
 puts "leaf splitting added $leaf_buffers buffers"
-set_wire_rc -clock -layer M5
 unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 
 # LEGALIZATION

@@ -113,9 +113,12 @@ if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_R
         if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
             error "detailed routing in the ECO failed: $message"
         }
-        set pin_name [string map {\\ {}} $pin_name]
+        # The database keeps the escapes of bus brackets in instance names, as the log prints them.
         set slash [string last / $pin_name]
         set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+        }
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "DRT-1231 names $pin_name, which is on no net"

@@ -70,10 +70,8 @@ global_connect
 
 # GLOBAL PLACEMENT
 
-# Timing-driven placement weights the worst nets from the flow SDC, both corners loaded. At a target density of 0.62 the
-# centre (x = 140 to 160 um, y = 60 to 80 um) held 1,502 cells on 400 um2 in run full-2, detailed routing ended with
-# six violations there, and clock buffers found room only 25 to 50 um from their registers; 0.55 spreads it further.
-global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+# Timing-driven placement weights the worst nets from the flow SDC, both corners loaded.
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 check_constraints
 report_stage placement
