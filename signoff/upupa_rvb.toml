@@ -57,3 +57,16 @@ reason = "scan flops are swapped in before placement and stitched into eight cha
 patch = "tests/faults/late_write_slot.patch"
 command = "bash scripts/assert_bench.sh"
 says = "Assertion failed"
+
+# The committed hand-off views (views/) equal those that make views has just written.
+[[rebuilt]]
+committed = "views/upupa_rvb.lef"
+built = "build/views/upupa_rvb.lef"
+
+[[rebuilt]]
+committed = "views/upupa_rvb_*.lib"
+built = "build/views/upupa_rvb_*.lib"
+
+[[rebuilt]]
+committed = "views/upupa_rvb_views.sdc"
+built = "build/views/upupa_rvb_views.sdc"
