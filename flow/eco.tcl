@@ -107,7 +107,7 @@ if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_R
     for {set attempt 1} {1} {incr attempt} {
         # The error's own text names only its code; the pin is in the log.
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $violations -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $violations -droute_end_iter 30 -verbose 1} message]
         set output [utl::teeStringEnd]
         if {!$failed} break
         if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
@@ -129,7 +129,14 @@ if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_R
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set before_reroute $markers
     set markers [regexp -all -line {^\s*violation type:} [read_file $violations]]
+    # On the routed database of run full-2 the reroute of 8 nets (and of the scan-enable branch named by DRT-1231) ended
+    # with 106 violations against the 6 it started from. A reroute that leaves more than it found stops the stage, and
+    # flow/flow.mk then passes the database on unchanged.
+    if {$markers > $before_reroute} {
+        error "the ECO reroute left $markers violations, more than the $before_reroute before it"
+    }
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     check_placement -verbose
 }
