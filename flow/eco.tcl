@@ -44,9 +44,9 @@ puts "[dict size $drc_nets] nets with routing violations after detailed routing"
 
 # Timing is repaired before this stage, by Vt swaps that need no new routing (flow/vt_swap.tcl): repair_timing on the
 # routed database stopped in run full-2 with RSZ-0074 (no global route to build a net's tree from, after
-# global_route -start_incremental on a database read from disk). With ECO_REROUTE=1, which flow/flow.mk sets on the first
-# try, the nets above are routed again; where the router stops with DRT-1231 (a pin without an access point) on a net
-# that was not touched, that net loses its wires too and the router starts again. Misses stand in the stage's gate file.
+# global_route -start_incremental on a database read from disk). With ECO_REROUTE=1 (make ECO_REROUTE=1; off by default)
+# the nets above are routed again; where the router stops with DRT-1231 (a pin without an access point) on a net that
+# was not touched, that net loses its wires too and the router starts again. Misses stand in the stage's gate file.
 set markers [regexp -all -line {^\s*violation type:} [read_file $drc_report]]
 if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
     puts "the database passes unchanged"

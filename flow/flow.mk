@@ -113,15 +113,17 @@ $(FLOW_DIR)/reports/vt_mix.txt $(FLOW_DIR)/reports/leakage.txt: $(FLOW_DIR)/5_3_
 # ECO round on the routed database, a pass-through when nothing violates
 $(FLOW_DIR)/stamps/5_4_eco.sum: flow/eco.tcl flow/extract.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_3_leakage.odb
 
-# The stage first routes again the nets that detailed routing left with violations. Should that fail, the stage runs
-# once more without it and passes the database on, its gate file naming the violations left.
+# With ECO_REROUTE=1 the stage first routes again the nets that detailed routing left with violations. It is off by
+# default: on the routed database of run full-2 the reroute left 104 violations where it found 6 (trial eco-1). Should
+# the reroute fail, the stage runs once more without it and passes the database on, its gate file naming the violations.
+ECO_REROUTE ?= 0
 ECO_RUN = STAGE_INPUT=$(FLOW_DIR)/5_3_leakage.odb STAGE_OUTPUT=$@ STAGE_NAME=5_4_eco EXTRACT_SPEF=$(FLOW_DIR)/5_3_leakage.spef
 
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/stamps/5_4_eco.sum
 	$(call EXTRACT,$(FLOW_DIR)/5_3_leakage.odb,$(FLOW_DIR)/5_3_leakage.spef)
 	rm -f $@
-	$(ECO_RUN) ECO_REROUTE=1 $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_DIR)/logs/5_4_eco_reroute.log 2>&1 || \
-		echo "ECO reroute failed, see $(FLOW_DIR)/logs/5_4_eco_reroute.log; the stage runs again without it"
+	if [ "$(ECO_REROUTE)" = 1 ]; then $(ECO_RUN) ECO_REROUTE=1 $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_DIR)/logs/5_4_eco_reroute.log 2>&1 || \
+		echo "ECO reroute failed (see $(FLOW_DIR)/logs/5_4_eco_reroute.log): the stage runs again without it"; fi
 	test -s $@ || { $(ECO_RUN) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0; }
 
 # FINAL
