@@ -216,6 +216,7 @@ The product's leakage budget sets the mix: SLVT at most 35% of cells, RVT at lea
 
 * Timing is closed with LVT cells and SLVT on critical paths. Clock buffers and the flops of critical paths are LVT.
 * Flops with slack (egress FIFO, port and skid registers, lane queues, configuration, counters, SRAM write-data registers) and hold buffers are RVT from the start.
+* After detailed routing, timing is repaired on the extracted database by Vt swaps, which keep each cell's footprint and pins and so need no new routing: every cell on a path that misses setup takes its SLVT twin, and a cell on a path that misses hold takes its next slower twin where its setup slack is 40 ps or more, one cell at a time and kept only if neither setup nor hold gets worse.
 * Leakage recovery then swaps cells with slack to RVT until the shares hold, with timing checked again at every corner. TT leakage is reported before and after recovery.
 
 Scan
