@@ -104,28 +104,32 @@ proc share {counts unit flavour} {
 # footprint and one pin layout, so a swap needs neither: setup misses take the SLVT twin of every cell on their paths, and
 # hold misses the next slower twin of the cells on theirs, where setup through the cell allows.
 
-proc path_cells {path} {
+# Cells on the paths below a slack limit are the cells whose own outputs have a worst slack below it. Reading pins, and
+# not the timer's path objects, matters: in run full-6 reading the points of paths from find_timing_paths crashed the
+# session (signal 11 in PathExpanded) in the third setup round, as it had stopped a first trial on an assertion.
+proc cells_below {limit kind} {
     set cells {}
-    foreach point [get_property $path points] {
-        # A port has no instance.
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm eq "NULL"} continue
-        set inst [$iterm getInst]
-        if {![dict exists $::clock_cells $inst]} {
-            dict set cells $inst 1
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::clock_cells $inst] || [twin $inst SL] eq "NULL"} continue
+        set slack [expr {$kind eq "setup" ? [cell_slack $inst] : [cell_hold_out $inst]}]
+        if {$slack < $limit} {
+            lappend cells $inst
         }
     }
-    return [dict keys $cells]
+    return $cells
 }
 
-proc paths_cells {paths} {
-    set cells {}
-    foreach path $paths {
-        foreach inst [path_cells $path] {
-            dict set cells $inst 1
+# Worst hold slack at a cell's outputs, over both corners.
+proc cell_hold_out {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::find_pin [$iterm getName]] slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
         }
     }
-    return [dict keys $cells]
+    return $worst
 }
 
 proc twin {inst flavour} {
@@ -149,25 +153,15 @@ proc worst_hold {} {
     return [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
 }
 
-proc hold_paths {limit} {
-    set paths {}
-    foreach scene {slow fast} {
-        lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 -endpoint_path_count 1 \
-            -slack_max $limit]
-    }
-    return $paths
-}
-
 set setup_target 5.0
 set start_hold [worst_hold]
 set hold_floor [expr {min(0.0, $start_hold)}]
 lappend report [timing_line "before repair"]
 set faster 0
 for {set round 1} {$round <= 6 && [sta::worst_slack -scene slow -max] < $setup_target} {incr round} {
-    # Paths are all read before any swap, since a swap leaves the timer's paths stale.
+    # Slacks are all read before any swap.
     set swapped {}
-    foreach inst [paths_cells [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 2 \
-            -slack_max $setup_target]] {
+    foreach inst [cells_below $setup_target setup] {
         if {[flavour $inst] eq "SL"} continue
         set master [twin $inst SL]
         if {$master eq "NULL"} continue
@@ -177,7 +171,7 @@ for {set round 1} {$round <= 6 && [sta::worst_slack -scene slow -max] < $setup_t
     # A faster cell can break hold on another path: cells on paths below the hold floor go back.
     set back 0
     for {set pass 0} {$pass < 4 && [worst_hold] < $hold_floor} {incr pass} {
-        foreach inst [paths_cells [hold_paths $hold_floor]] {
+        foreach inst [cells_below $hold_floor hold] {
             if {[dict exists $swapped $inst] && [$inst getMaster] ne [dict get $swapped $inst]} {
                 $inst swapMaster [dict get $swapped $inst]
                 incr back
@@ -196,7 +190,7 @@ set steps {SL L L R}
 # together, 44 swaps took setup from +5.9 to -960 ps with no swapped cell's own output below 0.
 for {set round 1} {$round <= 4 && [worst_hold] < 0} {incr round} {
     set selected {}
-    foreach inst [paths_cells [hold_paths 0.0]] {
+    foreach inst [cells_below 0.0 hold] {
         if {[flavour $inst] in {R ""} || [cell_slack $inst] < 40.0} continue
         set master [twin $inst [dict get $steps [flavour $inst]]]
         if {$master ne "NULL"} {
