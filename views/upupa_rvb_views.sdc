@@ -50,7 +50,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan data
 # The tester drives scan_in and samples scan_out only in shift mode. A full cycle keeps the ends of a stitched chain bounded here.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 1 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

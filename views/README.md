@@ -1,7 +1,7 @@
 # Hand-off views
 
 Generated files: written by `make views` (`flow/views.tcl`, one OpenROAD session for each corner) from the final
-database of run full-2 (commit 6af4f5b), and copied here. Do not edit them; rebuild with `make views`.
+database of run full-6 (a fresh clone of commit ebff16e, its leakage stage and later from 088dd4b), and copied here. Do not edit them; rebuild with `make views`.
 
 | File | What it is |
 |---|---|
@@ -10,8 +10,10 @@ database of run full-2 (commit 6af4f5b), and copied here. Do not edit them; rebu
 | `upupa_rvb_views.sdc` | the func-mode constraints the models were written from, with clk left out of `set_driving_cell` |
 | `upupa_rvb.v.gz` | final netlist without fill and taps (`write_verilog`), gzip-compressed |
 
-The mode constraints are `constraints/upupa_rvb.func.sdc` and `constraints/upupa_rvb.shift.sdc`. The GDS (132 MB) and
-the SPEF (149 MB) are not committed for their size: `make views` writes them to `build/views/`.
+The mode constraints are `constraints/upupa_rvb.func.sdc` and `constraints/upupa_rvb.shift.sdc`. The GDS (130 MB) and
+the SPEF (146 MB) are not committed for their size: `make views` writes them to `build/views/`.
 
-These views come from a layout that is not signed off: setup -66.8 ps and hold -5.0 ps extracted, and 6 routing
-violations (see `runs/full_pass.rst`).
+`signoff run` compares the LEF, both Liberty views and the view SDC with those just built (`[[rebuilt]]`).
+
+These views come from a layout that is not signed off: sign-off's clock-pin slew (77.3 ps at TT, limit 60) and signal
+slew (14 pins over 0.32 ns at SS) are open (see `runs/second_pass.rst`).
