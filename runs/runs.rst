@@ -14,7 +14,7 @@ full-1    4dfa1a1  detailed route  +8.6     0          +25.4 / +10.0    0       
 full-2    6af4f5b  GDS, sign-off   -66.8    -1,192.6   +13.5 / -5.0     0         6     8,812, 59.0%
 full-3    b8906d5  GDS, sign-off   -66.6    -1,090     +21.3 / -1.0     0         2     8,820, 59.0%
 leaf-1    e2a012c  global route    -32.8    -139.8     +23.0 / +0.8     0         n/a   8,983, 59.0%
-full-4    e2a012c  final database  -23.9    n/r        +19.6 / -1.6     0         0     n/r
+full-4    e2a012c  GDS, sign-off   -23.9    -24.6      +19.6 / -1.6     0         0     n/r
 full-6    088dd4b  GDS, sign-off   +1.4     0          +19.8 / +2.9     0         0     8,794, 58.9%
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
@@ -25,6 +25,6 @@ Records:
 * ``full_pass.rst``: the first full passes, ``full-1`` from a fresh clone (stopped at fill after detailed routing) and ``full-2`` through GDS and the full ``signoff`` run.
 * ``second_pass.rst``: fresh-clone runs ``full-3`` to ``full-6``, the trials ``leaf-1`` (clock leaves and placement density, to global route), ``vt-1`` (Vt repair on the routed database of ``full-2``) and ``eco-1`` (the ECO reroute there).
 
-``full-4``: extracted slack at the final database by the flow's stage report, after its Vt repair of e2a012c (the path-based version); it ran at the lowest priority beside ``full-6`` and its sign-off run had not ended when these records were written. ``full-1`` and ``leaf-1``: slack and area are at global route, DRC is the detailed router's count when the stage stopped. ``full-3`` and ``full-6``: as ``full-2``, but slack from the sign-off run (``full-6``: the flow's own extraction read +5.6 ps), with area from the project's utilization check (``full-6`` ran from ebff16e up to detailed routing and from 088dd4b after it) and TNS from the sign-off run (``full-3``: -1.09 ns over 68 endpoints). ``full-2``: slack is extracted at the final database, DRC is the router's count, and area is the sign-off figure without fill (the stage report counts fill: 19,031.8 um2).
+``full-4``: slack from its sign-off run, after the Vt repair of e2a012c (the path-based version); it ran at the lowest priority beside ``full-6``. ``full-1`` and ``leaf-1``: slack and area are at global route, DRC is the detailed router's count when the stage stopped. ``full-3`` and ``full-6``: as ``full-2``, but slack from the sign-off run (``full-6``: the flow's own extraction read +5.6 ps), with area from the project's utilization check (``full-6`` ran from ebff16e up to detailed routing and from 088dd4b after it) and TNS from the sign-off run (``full-3``: -1.09 ns over 68 endpoints). ``full-2``: slack is extracted at the final database, DRC is the router's count, and area is the sign-off figure without fill (the stage report counts fill: 19,031.8 um2).
 
 n/r: not reported by the stage, which stopped at its own gate.

@@ -21,7 +21,8 @@ Run          Commit   What it was
 ``leaf-1``   e2a012c  Working folder, synthesis to global route: leaf drivers moved to their registers, leaves
                       estimated on M3, placement density 0.55, slew repaired 20% below the limit.
 ``full-4``   e2a012c  Fresh clone of the same flow as ``leaf-1``; it repeated ``leaf-1`` to the last digit at the
-                      tree and at global route, and ran on at the lowest priority beside ``full-6``.
+                      tree and at global route, and ran on at the lowest priority beside ``full-6`` to GDS and
+                      sign-off.
 ``full-5``   f6ed058  Fresh clone with the leaf and density changes taken back; stopped by hand in global routing to
                       take the ECO change of ebff16e, since its ECO stage would have accepted a reroute that
                       leaves more violations than it found.
@@ -142,7 +143,11 @@ placement density from 0.62 to 0.55 for the crowded centre, and repaired slew 20
 The leaf moves, the M3 estimate and the density were taken back (f6ed058); the slew margin stays. ``full-4``, a fresh
 clone of the same commit, repeated these figures exactly (-32.8 ps at global route). Run on at the lowest priority, it
 routed clean (0 violations) and its Vt repair (the path-based version of e2a012c) left -23.9 ps of setup and -1.6 ps
-of hold at FF on the final database; its sign-off run had not ended when this record was written.
+of hold at FF. Its sign-off run (``SIGNOFF FAIL ... 24 passed; failed: routing, lvs; open: slack, clocks, electrical``,
+routing and lvs failing on the stale pending rows of that commit) read a clock-pin slew of 243.7 ps at TT at
+``u_scatter.u_occupancy.rows[2].bits_q[18]`` (33 of 7,637 pins over), a port skew of 46.3 ps (bar 44.5), and 52 pins over
+the signal slew limit at SS; the project's clock report put the slowest port register at 391.5 ps. Moving the leaf
+buffers made the routed clock slew worse, not better, on the very registers it was meant for.
 
 Run ``full-6``: the run of record
 ---------------------------------
@@ -205,9 +210,12 @@ Not done or not checked in this pass
 ------------------------------------
 
 * The clock-pin slew of routed leaves: the cause is found (tree buffers far from their registers, leaves routed as
-  signals on M2 to M4), but the fix tried (``leaf-1``) cost 43 ps of setup and 27 ps of port-register insertion, and no
-  other was tried.
-* The routing spot at x = 146.6 um, y = 71 um under the M5 VDD strap: left with 2 violations in ``full-3``; no placement
-  blockage or strap change was tried, and the ECO reroute made it worse.
-* Insertion delay at the port registers (358.0 ps in ``full-3``, limit 350): not worked on.
+  signals on M2 to M4), but the fix tried (``leaf-1``, ``full-4``) cost 43 ps of setup at global route and made the
+  routed slew worse (243.7 ps at TT); no other was tried.
+* The routing spot at x = 146.6 um, y = 71 um under the M5 VDD strap: left with 2 violations in ``full-3``, not there in
+  ``full-6``, whose placement differs; no placement blockage or strap change was tried, and the ECO reroute made it
+  worse. Nothing in the flow keeps it from coming back with another placement.
+* Insertion delay at the port registers (358.0 ps in ``full-3``, 354.3 ps in ``full-6``, limit 350): not worked on.
+* Sign-off's setup slack in ``full-6`` is +1.4 ps where the flow's own report read +5.6 ps: the path from ``bev_tready``
+  to the egress port gate was not read in the flow, and why the two differ there was not looked into.
 * Leakage recovery: every round was taken back in every run.

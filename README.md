@@ -50,7 +50,7 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-* Clock-pin slew 77.3 ps at TT on a few gated leaves whose tree buffers stand 25 to 52 um from their registers; the fix tried (moving those buffers, trial leaf-1) cost 43 ps of setup and was taken back.
+* Clock-pin slew 77.3 ps at TT on a few gated leaves whose tree buffers stand 25 to 52 um from their registers; the fix tried (moving those buffers, trial leaf-1 and run full-4) cost 43 ps of setup at global route and left 243.7 ps after routing, and was taken back.
 * Signal slew just over 0.32 ns on 14 pins at SS: no design repair after routing.
 * Insertion delay at the slowest port register, 354.3 ps at SS by the project's clock report (limit 350).
 * Leakage recovery: every round was taken back, so TT leakage after the leakage stage is the Vt repair's (0.170 mW of cells against 0.160 before).
