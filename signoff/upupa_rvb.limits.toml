@@ -78,3 +78,9 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram7_256x32 = 0.6 }
 [[goal]]
 figure = "bench_unit_cycles"   # FIGURE unit_cycles from the sustained workload run
 max = 2000
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: die 352.998 x 92.340 um, core at 53% starting utilization
+max = 32596
