@@ -36,7 +36,7 @@ signoff:
 	status=0; \
 	$(MAKE) route views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k checks check-four-state-fault check-scan-fault FOUR_STATE_NETLIST=$(BUILD)/flow/6_final.v || status=1; \
+	$(MAKE) -k checks check-four-state-fault check-scan-fault check-views-fault FOUR_STATE_NETLIST=$(BUILD)/flow/6_final.v || status=1; \
 	exit $$status
 
 clean:

@@ -13,9 +13,11 @@ FOUR_STATE_NETLIST ?= $(FLOW_DIR)/1_synth.v
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
 
-.PHONY: checks check-four-state check-four-state-fault check-scan check-scan-fault check-clock check-vt check-utilization
+.PHONY: checks check-four-state check-four-state-fault check-scan check-scan-fault check-clock check-vt check-utilization \
+	check-views check-views-fault
 
-checks: check-four-state check-scan check-clock check-vt check-utilization
+# The views check reads the clock report, so it comes after check-clock.
+checks: check-four-state check-scan check-clock check-vt check-utilization check-views
 
 # SIMULATION
 
@@ -64,3 +66,26 @@ check-vt:
 check-utilization:
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DATABASE=$(CHECK_DATABASE) $(CHECK_OPENROAD) scripts/utilization.tcl
+
+# VIEWS
+
+VIEW_BUILD := $(patsubst %/flow,%,$(FLOW_DIR))
+VIEW_FAULT := $(CHECKS_DIR)/view_fault
+
+check-views:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/view_table.py $(VIEW_BUILD) | tee $(CHECKS_DIR)/view_table.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The faulty copy moves rv_tdata[0] from the north edge to the south edge of the LEF. The check must name it.
+check-views-fault:
+	rm -rf $(VIEW_FAULT)
+	mkdir -p $(VIEW_FAULT)/views $(VIEW_FAULT)/flow $(VIEW_FAULT)/checks
+	ln -s $(abspath $(VIEW_BUILD))/views/upupa_rvb_slow.lib $(abspath $(VIEW_BUILD))/views/upupa_rvb_fast.lib \
+		$(abspath $(VIEW_BUILD))/views/upupa_rvb_views.sdc $(abspath $(VIEW_BUILD))/views/upupa_rvb.func.sdc $(VIEW_FAULT)/views/
+	ln -s $(abspath $(FLOW_DIR))/6_final.def $(abspath $(FLOW_DIR))/libraries.tcl $(VIEW_FAULT)/flow/
+	ln -s $(abspath $(CHECKS_DIR))/clock_report.txt $(VIEW_FAULT)/checks/
+	sed '/^  PIN rv_tdata\[0\]$$/,/^  END rv_tdata\[0\]$$/s/RECT  \([0-9.]*\) 92.1 \([0-9.]*\) 92.34 ;/RECT  \1 0 \2 0.24 ;/' \
+		$(VIEW_BUILD)/views/upupa_rvb.lef > $(VIEW_FAULT)/views/upupa_rvb.lef
+	! python3 scripts/view_table.py $(VIEW_FAULT) > $(VIEW_FAULT)/view_table.log
+	grep -q '^FAIL pin rv_tdata\[0\] on the south edge, north by rule$$' $(VIEW_FAULT)/view_table.log
+	@echo "view_table rejected the LEF with rv_tdata[0] on the south edge"

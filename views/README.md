@@ -1,19 +1,42 @@
 # Hand-off views
 
-Generated files: written by `make views` (`flow/views.tcl`, one OpenROAD session for each corner) from the final
-database of run full-6 (a fresh clone of commit ebff16e, its leakage stage and later from 088dd4b), and copied here. Do not edit them; rebuild with `make views`.
+The views in this folder are generated files. `make views` writes them to `build/views/` from the final database
+(`build/flow/6_final.odb`) and its extraction, and they are copied here from run full-6 (a fresh clone of commit ebff16e,
+its leakage stage and later from 088dd4b). Do not edit them. `signoff run` rebuilds them and compares each with the
+copy here (`[[rebuilt]]`), so a committed view that no longer matches the layout fails sign-off.
+
+| File | What it is | How it is made |
+|---|---|---|
+| `upupa_rvb.lef` | abstract: outline, signal pins on M4 and M5, supply pins on M9, obstructions | `write_abstract_lef -bloat_occupied_layers`, in the slow session |
+| `upupa_rvb_slow.lib` | timing model at SS (0.63 V, 100 C) | `write_timing_model`, in a session with the slow corner alone |
+| `upupa_rvb_fast.lib` | timing model at FF | `write_timing_model`, in a session with the fast corner alone |
+| `upupa_rvb_views.sdc` | the func-mode constraints that both models were written from | a copy of `constraints/upupa_rvb.func.sdc` in which `set_driving_cell` leaves out clk |
+
+Each Liberty corner has a session of its own because a model written with both corners loaded takes the slow
+clock-to-output at the fast corner too. The views' SDC leaves the clock port out of the driving cell, since the model
+would otherwise count the driver's delay on clk into every arc (about 25 ps) and flatter hold at the top level.
+
+## Built only
+
+These are written by `make views` to `build/views/` and are never committed, because the repository holds no netlist,
+GDS or parasitics.
 
 | File | What it is |
 |---|---|
-| `upupa_rvb.lef` | abstract (`write_abstract_lef -bloat_occupied_layers`) |
-| `upupa_rvb_slow.lib`, `upupa_rvb_fast.lib` | timing models at SS and FF (`write_timing_model`), each from a session with its corner alone |
-| `upupa_rvb_views.sdc` | the func-mode constraints the models were written from, with clk left out of `set_driving_cell` |
-| `upupa_rvb.v.gz` | final netlist without fill and taps (`write_verilog`), gzip-compressed |
+| `upupa_rvb.gds` | layout, the final DEF merged with the standard-cell layouts by KLayout (130 MB in run full-6). The platform's fakeram macros have no layout and stand in it as empty cells |
+| `upupa_rvb.v` | final netlist without fill and tap cells (`write_verilog -remove_cells`) |
+| `upupa_rvb.slow.spef`, `upupa_rvb.fast.spef` | extracted parasitics at each corner (146 MB each). ASAP7 has one set of extraction rules, so the two files are the same |
+| `upupa_rvb.func.sdc`, `upupa_rvb.shift.sdc` | the constraints of each mode, as in `constraints/` |
 
-The mode constraints are `constraints/upupa_rvb.func.sdc` and `constraints/upupa_rvb.shift.sdc`. The GDS (130 MB) and
-the SPEF (146 MB) are not committed for their size: `make views` writes them to `build/views/`.
+## Limits of these views
 
-`signoff run` compares the LEF, both Liberty views and the view SDC with those just built (`[[rebuilt]]`).
+* The SRAM macros have timing views at the typical corner only. The SS and FF models, and any figure that rests on
+  a path through a macro, are estimates. The SDC doubles the derate on the macros' cells to cover this.
+* The Liberty models are written in func mode, in which scan_en is held low. scan_en and scan_out therefore carry no
+  arcs, and shift mode must be timed from the netlist and SPEF.
+* The models give the late clock-to-output only, so hold at the neighbours' inputs is not in them.
+* `scripts/view_table.py` compares the views in a build folder with the outline, the pin sides and the port budgets.
 
-These views come from a layout that is not signed off: sign-off's clock-pin slew (77.3 ps at TT, limit 60) and signal
-slew (14 pins over 0.32 ns at SS) are open (see `runs/second_pass.rst`).
+These views come from a layout that is not signed off. Sign-off's clock-pin slew (77.3 ps at TT, against the specification's
+60 ps) and signal slew (14 pins over 0.32 ns at SS) are open in run full-6 (run record *Second full pass: fresh clones, repair after
+routing*).
