@@ -23,10 +23,63 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # Wire repair inside the tree builder takes any flavour, so the others are barred while it runs.
 set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+# Without a register cluster size and diameter the tree builder clusters the register tree by the buffer's max cap. The
+# global router routes leaf nets as signals on M2 to M4 (31 to 46 ohm/um), so a leaf's slew grows with the square of
+# its span. With leaves of at most 16 registers within 35 um (trial leaf-b) global route read +9.2 ps of setup and 72 ps
+# at the worst clock pin at TT; with 10 within 25 um (trial leaf-a) -2.8 ps and 102 ps. Gated nets, with 32 to 138
+# sinks, take no clustering at all (CTS-0019 appears for clk_regs alone), and their long leaves are rebuilt below.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 \
+    -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
     -repair_clock_nets -apply_ndr none
 report_cts -out_file $::env(FLOW_DIR)/reports/4_1_cts.cts.txt
+
+# PORT REGISTER LATENCY
+
+# The tree builder balances the register tree and the clock gates' branches against the slowest gated branch with chains
+# of delay buffers, about 20 ps each at SS. Port registers hang on those chains: in trials b and leaf-d their insertion
+# reached 353 to 368 ps at global route, against the specification's 350. Two delay buffers come off every path from clk
+# to a port register, which leaves those registers about 40 ps earlier than the gated branches; repair after the tree
+# takes the skew. Port registers are the flops that rv_ and bev_ inputs reach or that feed rv_ and bev_ outputs.
+set port_delay_cut 2
+set inputs [get_ports {rv_tvalid rv_tdata[*] rv_tkeep[*] rv_tlast rv_tuser[*] bev_tready}]
+set outputs [get_ports {rv_tready bev_tvalid bev_tdata[*] bev_tkeep[*] bev_tlast bev_tuser[*]}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+        dict set port_registers [sta::sta_to_db_inst $cell] 1
+    }
+}
+set cut {}
+dict for {inst -} $port_registers {
+    # Walk from the register's clock pin up to clk, and keep the delay buffers nearest clk.
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match delaybuf_* [$driver getName]]} {
+            set chain [linsert $chain 0 $driver]
+        }
+        set input [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    foreach buffer [lrange $chain 0 [expr {$port_delay_cut - 1}]] {
+        dict set cut $buffer 1
+    }
+}
+foreach buffer [dict keys $cut] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+puts "[dict size $cut] delay buffers taken off the clock paths of [dict size $port_registers] port registers"
 
 # TRUNK
 
@@ -128,14 +181,19 @@ repair_clock_nets
 # LEAF SPLITTING
 
 # A gated clock with few sinks gets few levels, so one of its leaves can span 150 um: in the first pass the quantizer's
-# stage registers saw 150 to 187 ps of clock slew, against sign-off's 60 ps at the typical corner. The slew there comes
-# from the wire (about 19 ohm and 0.17 fF a micron on M5): nets of 70 um gave 26 ps, one of 150 um gave 187. Each net
-# into clock pins whose loads see more than 58 ps at the slow corner (about 52 at the typical one) is therefore rebuilt
-# as a small tree of LVT buffers: a net wider than the span (driver and loads) or with too many loads is halved along its
-# longer side, each half getting a buffer at its centre (see split_net). A slow clock gate driving registers becomes an
-# ICGx3 instead.
+# stage registers saw 150 to 187 ps of clock slew, against sign-off's 60 ps at the typical corner. The tree builder
+# clusters only the register tree (CTS-0019 appears for clk_regs alone), and a gated net's leaf buffers stand at the
+# H-tree's branch points, up to 72 um from registers that sit in two groups at the net's ends (run full-6). The global
+# router routes leaf nets as signals on M2 to M4, so leaves are estimated here on M2 (46 ohm/um, the worst of the three)
+# and not on the clock's M5. Each net into clock pins whose loads then see more than 58 ps at the slow corner (about
+# 52 at the typical one) is rebuilt as a small tree of LVT buffers: a net wider than 30 um (driver and loads) or with too
+# many loads is halved along its longer side, each half getting a buffer at its centre (see split_net). A slow clock
+# gate driving registers becomes an ICGx3 instead. The estimate alone missed the occupancy rows, whose leaf buffers stand
+# 35 to 50 um from registers gathered at both ends of a row: at global route they read 112 ps at TT (trial leaf-d). A
+# net into register clock pins only whose farthest load lies over 35 um from its driver is therefore rebuilt too.
 set leaf_target_ps 58.0
-set leaf_span [expr {70 * $units}]
+set leaf_span [expr {30 * $units}]
+set leaf_reach [expr {35 * $units}]
 set leaf_size 12
 set leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_buffers 0
@@ -205,7 +263,7 @@ proc net_loads {net} {
 
 # A net is short enough when its driver and loads lie within the span and it has at most the group size of loads.
 # Otherwise its loads are halved along the longer side; a half of two or more loads gets a buffer at its centre and is
-# treated the same way. A driver that is still far from the buffers it keeps gets a repeater halfway. Each halving adds
+# treated the same way. A driver that is still far from the loads it keeps gets a repeater at their centre. Each halving adds
 # one buffer to the path of its loads, so a leaf of twelve loads over 150 um gains two.
 proc split_net {net depth} {
     global leaf_span leaf_size
@@ -228,15 +286,36 @@ proc split_net {net depth} {
         set load_points [lmap load $loads {lrange $load 1 2}]
         if {[span [concat [list $driver_point] $load_points]] <= $leaf_span} return
     }
-    # The loads are close together but the driver is not: a repeater halfway, then the same test on its net. A net whose
-    # loads are spread and few (two far apart) is left as it is.
+    # The loads are close together but the driver is not: a repeater at the loads' centre, so that the long wire becomes
+    # a net between buffers, which the router keeps on M5 to M7. A net whose loads are spread and few (two far apart) is
+    # left as it is.
     lassign [mean $load_points] x y
     lassign $driver_point dx dy
     if {[span $load_points] > $leaf_span || abs($x - $dx) + abs($y - $dy) <= $leaf_span / 2} return
-    split_net [leaf_buffer $net $loads [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]] [expr {$depth + 1}]
+    leaf_buffer $net $loads $x $y
+}
+
+proc only_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Manhattan distance from a net's driver to its farthest load.
+proc reach {net} {
+    lassign [centre [[$net getFirstOutput] getInst]] dx dy
+    set farthest 0
+    foreach load [net_loads $net] {
+        set farthest [expr {max($farthest, abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy))}]
+    }
+    return $farthest
 }
 
 # Two passes: a net can become slow once the buffers above it have changed.
+set_wire_rc -signal -layer M2
 for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
     set slow_nets {}
@@ -254,7 +333,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         if {!$sinks} continue
         set slew [worst_load_slew $net]
-        if {$slew > $leaf_target_ps} {
+        if {$slew > $leaf_target_ps || ([only_registers $net] && [reach $net] > $leaf_reach)} {
             lappend slow_nets [list $net $slew]
         }
     }
@@ -273,6 +352,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
 }
 puts "leaf splitting added $leaf_buffers buffers"
+source $::platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 
 # LEGALIZATION
@@ -280,6 +361,68 @@ unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
+
+# SCAN ORDER BY LEAF
+
+# Hold repair after the tree of run full-6 added 6,101 buffers, 5,331 of them on scan hops, and every buffered hop ran
+# between two leaves: on-chip variation below the common point leaves such a hop 10 to 30 ps of hold skew, while hops
+# inside one leaf took none. Each chain keeps its flops and its course, but the flops of one leaf now follow each other,
+# in the order in which the chain first reaches that leaf.
+set chain_file $::env(FLOW_DIR)/reports/scan_stitch.txt
+set lines [split [string trim [read_file $chain_file]] \n]
+set header {}
+set chains {}
+foreach line $lines {
+    if {[string match "#*" $line]} {
+        lappend header $line
+    } elseif {[regexp {^chain (\d+) } $line -> index]} {
+        dict set chains $index {}
+    } else {
+        dict lappend chains $index [$block findInst $line]
+    }
+}
+set report [list "# Written by flow/clock_tree.tcl from the order of flow/scan_stitch.tcl, the flops of each leaf together." {*}[lrange $header 1 end]]
+set hops_before 0
+set hops_after 0
+proc leaf_of {inst} {
+    return [[[$inst findITerm CLK] getNet] getName]
+}
+dict for {index order} $chains {
+    set input_net [[[$block findInst scan_input_$index] findITerm Y] getNet]
+    set output_gate [$block findInst scan_output_$index]
+    if {[lsearch $order NULL] >= 0 || $output_gate eq "NULL" || [[$output_gate findITerm A] getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
+        error "chain $index in $chain_file does not match the database"
+    }
+    set groups {}
+    foreach inst $order {
+        dict lappend groups [leaf_of $inst] $inst
+    }
+    set new_order [concat {*}[dict values $groups]]
+    foreach list [list $order $new_order] counter {hops_before hops_after} {
+        for {set i 1} {$i < [llength $list]} {incr i} {
+            if {[leaf_of [lindex $list $i]] ne [leaf_of [lindex $list [expr {$i - 1}]]]} {
+                incr $counter
+            }
+        }
+    }
+    set previous $input_net
+    foreach inst $new_order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    [$output_gate findITerm A] disconnect
+    [$output_gate findITerm A] connect $previous
+    lappend report "chain $index scan_in\[$index\] scan_out\[$index\] length [llength $new_order], in leaf order after the clock tree"
+    foreach inst $new_order {
+        lappend report [$inst getName]
+    }
+}
+puts "scan hops between leaves: $hops_before before, $hops_after after"
+set channel [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
+puts $channel [join $report \n]
+close $channel
 
 # TIMING REPAIR
 

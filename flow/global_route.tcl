@@ -86,8 +86,8 @@ write_congestion $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).congestion.boxes
 # REPAIR WITH ROUTED PARASITICS
 
 estimate_parasitics -global_routing
-# 20% below the slew limit, as at placement: detailed routing adds detours that the global route does not show.
-repair_design -slew_margin 20
+# 30% below the slew limit: detailed routing adds detours that the global route does not show.
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -106,7 +106,12 @@ check_placement -verbose
 
 # GATE TO DETAILED ROUTE
 
-estimate_parasitics -global_routing
+# The slow corner's estimate is kept beside the database, where the project's clock report reads it. The tool adds the
+# corner's name to the file name.
+set spef [file rootname $::env(STAGE_OUTPUT)]
+estimate_parasitics -global_routing -spef_file $spef.spef
+file rename -force ${spef}_slow.spef $spef.slow.spef
+file delete ${spef}_fast.spef
 report_checks -path_delay max -group_path_count 5 -scenes slow -format end > $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).paths.txt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).paths.txt
 check_supplies

@@ -149,7 +149,7 @@ foreach flop $flops {
 }
 puts [format "scan wire between flops %.0f um in all" [expr {$total_wire / double($units)}]]
 
-set channel [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
+set channel [open $::env(FLOW_DIR)/reports/scan_stitch.txt w]
 puts $channel [join $report \n]
 close $channel
 

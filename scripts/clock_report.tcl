@@ -312,6 +312,28 @@ foreach mode $modes {
     }
 }
 
+# Sign-off holds the clock pins of registers and SRAMs to 60 ps at TT.
+set sink_limit_ps 60.0
+set sink_pins {}
+foreach sink $sinks {
+    dict set sink_pins [lindex $sink 0] 1
+}
+foreach mode $modes {
+    set over 0
+    set worst {0.0 -}
+    foreach entry [dict get $slews ${mode}_tt] {
+        if {![dict exists $sink_pins [lindex $entry 1]]} continue
+        if {[lindex $worst 1] eq "-"} {
+            set worst $entry
+        }
+        if {[lindex $entry 0] > $sink_limit_ps} {
+            incr over
+        }
+    }
+    item [expr {$over == 0}] [format "%s TT clock-pin slew %.1f ps at most at %s (limit %.0f), %d of %d sink pins over" \
+        $mode {*}$worst $sink_limit_ps $over [dict size $sink_pins]]
+}
+
 # Worst pins at the slow corner for the record.
 lappend lines "" "worst clock slews at func_ss"
 foreach entry [lrange [dict get $slews func_ss] 0 9] {
