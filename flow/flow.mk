@@ -85,24 +85,33 @@ ci-place: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/reports/check_3_1_global_
 $(eval $(call STAGE,3_3_stitch,scan_stitch,3_place))
 $(eval $(call STAGE,4_1_cts,clock_tree,3_3_stitch))
 $(eval $(call STAGE,5_1_grt,global_route,4_1_cts))
-# Detailed routing alone gets eight threads, which about 20 GB of memory allows.
-$(eval $(call STAGE,5_2_route,detail_route,5_1_grt,8))
+# Detailed routing alone gets twelve threads: it runs with nothing beside it, and took about 13 GB at eight.
+$(eval $(call STAGE,5_2_route,detail_route,5_1_grt,12))
 
 # Stages with a gate (flow/gate.tcl) count it among their inputs.
 $(FLOW_DIR)/stamps/5_1_grt.sum $(FLOW_DIR)/stamps/5_2_route.sum $(FLOW_DIR)/stamps/5_4_eco.sum: flow/gate.tcl
 
-$(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/3_3_stitch.odb
+$(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/4_1_cts.odb
 
 # Extraction runs in a session of its own before each stage that times the routed design.
 EXTRACT = STAGE_INPUT=$(1) EXTRACT_SPEF=$(2) $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_DIR)/logs/$(notdir $(2)).log 2>&1
 
-# Leakage recovery, with TT leakage reported before and after
-$(FLOW_DIR)/stamps/5_3_leakage.sum: flow/vt_swap.tcl flow/leakage.tcl flow/extract.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_2_route.odb
+# Vt repair, then leakage recovery on the timing-clean database, with TT leakage reported before and after recovery.
+# Swaps keep footprints and pins, so both stages read the extraction of the routed database.
+VT_COMMON = flow/vt_common.tcl flow/extract.tcl $(STAGE_COMMON)
+
+$(FLOW_DIR)/stamps/5_3_vt.sum: flow/vt_repair.tcl $(VT_COMMON) $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/5_3_vt.odb: $(FLOW_DIR)/stamps/5_3_vt.sum
+	$(call EXTRACT,$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_2_route.spef)
+	STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb STAGE_OUTPUT=$@ STAGE_NAME=5_3_vt EXTRACT_SPEF=$(FLOW_DIR)/5_2_route.spef \
+		$(OPENROAD_RUN) flow/vt_repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_vt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/stamps/5_3_leakage.sum: flow/vt_swap.tcl flow/leakage.tcl $(VT_COMMON) $(FLOW_DIR)/5_3_vt.odb
 
 $(FLOW_DIR)/5_3_leakage.odb: $(FLOW_DIR)/stamps/5_3_leakage.sum
-	$(call EXTRACT,$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_2_route.spef)
-	STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb LEAKAGE_LABEL=before $(OPENROAD_RUN) flow/leakage.tcl > $(FLOW_DIR)/logs/leakage_before.log 2>&1
-	STAGE_INPUT=$(FLOW_DIR)/5_2_route.odb STAGE_OUTPUT=$@ STAGE_NAME=5_3_leakage EXTRACT_SPEF=$(FLOW_DIR)/5_2_route.spef \
+	STAGE_INPUT=$(FLOW_DIR)/5_3_vt.odb LEAKAGE_LABEL=before $(OPENROAD_RUN) flow/leakage.tcl > $(FLOW_DIR)/logs/leakage_before.log 2>&1
+	STAGE_INPUT=$(FLOW_DIR)/5_3_vt.odb STAGE_OUTPUT=$@ STAGE_NAME=5_3_leakage EXTRACT_SPEF=$(FLOW_DIR)/5_2_route.spef \
 		$(OPENROAD_RUN) flow/vt_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_leakage.log; test $${PIPESTATUS[0]} -eq 0
 	STAGE_INPUT=$@ LEAKAGE_LABEL=after $(OPENROAD_RUN) flow/leakage.tcl > $(FLOW_DIR)/logs/leakage_after.log 2>&1
 	cat $(FLOW_DIR)/reports/leakage_before.txt $(FLOW_DIR)/reports/leakage_after.txt > $(FLOW_DIR)/reports/leakage.txt
@@ -110,12 +119,13 @@ $(FLOW_DIR)/5_3_leakage.odb: $(FLOW_DIR)/stamps/5_3_leakage.sum
 
 $(FLOW_DIR)/reports/vt_mix.txt $(FLOW_DIR)/reports/leakage.txt: $(FLOW_DIR)/5_3_leakage.odb
 
-# ECO round on the routed database, a pass-through when nothing violates
-$(FLOW_DIR)/stamps/5_4_eco.sum: flow/eco.tcl flow/extract.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_3_leakage.odb
+# ECO round on the routed database: Vt twins for the last setup, hold and slew misses, then, with ECO_REROUTE=1, stronger
+# drivers or buffers with incremental routing. Should the reroute fail or leave more routing violations than it found,
+# the stage runs once more without it and passes the Vt-only result on, its gate file naming what is left. The reroute
+# is off by default: on run full-2's database it left 104 violations where it found 6 (trial eco-1), and on run full-6's
+# 118 where it found none, after four nets and three DRT-1231 restarts (trial eco-2).
+$(FLOW_DIR)/stamps/5_4_eco.sum: flow/eco.tcl $(VT_COMMON) $(FLOW_DIR)/5_3_leakage.odb
 
-# With ECO_REROUTE=1 the stage first routes again the nets that detailed routing left with violations. It is off by
-# default: on the routed database of run full-2 the reroute left 104 violations where it found 6 (trial eco-1). Should
-# the reroute fail, the stage runs once more without it and passes the database on, its gate file naming the violations.
 ECO_REROUTE ?= 0
 ECO_RUN = STAGE_INPUT=$(FLOW_DIR)/5_3_leakage.odb STAGE_OUTPUT=$@ STAGE_NAME=5_4_eco EXTRACT_SPEF=$(FLOW_DIR)/5_3_leakage.spef
 
@@ -123,8 +133,8 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/stamps/5_4_eco.sum
 	$(call EXTRACT,$(FLOW_DIR)/5_3_leakage.odb,$(FLOW_DIR)/5_3_leakage.spef)
 	rm -f $@
 	if [ "$(ECO_REROUTE)" = 1 ]; then $(ECO_RUN) ECO_REROUTE=1 $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_DIR)/logs/5_4_eco_reroute.log 2>&1 || \
-		echo "ECO reroute failed (see $(FLOW_DIR)/logs/5_4_eco_reroute.log): the stage runs again without it"; fi
-	test -s $@ || { $(ECO_RUN) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0; }
+		{ rm -f $@; echo "ECO reroute refused (see $(FLOW_DIR)/logs/5_4_eco_reroute.log): the stage runs again without it"; }; fi
+	test -s $@ || { $(ECO_RUN) ECO_REROUTE=0 $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0; }
 
 # FINAL
 
@@ -160,7 +170,18 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/6_final_gds.sum
 	$(PYTHON_EXE) flow/check_gds.py $(FLOW_DIR)/6_final.new.gds $(FLOW_DIR)/6_final.def 2>&1 | tee -a $(FLOW_DIR)/logs/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
 	mv $(FLOW_DIR)/6_final.new.gds $@
 
-route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/routed.png $(FLOW_DIR)/reports/5_1_grt.congestion.png
+# The project's clock report on the tree and on the global route, kept as a record of the stage. Misses stand in the
+# report; the check itself (make check-clock) reads the final layout.
+$(foreach stage,4_1_cts 5_1_grt,$(eval $(FLOW_DIR)/stamps/clock_$(stage).sum: scripts/clock_report.tcl $(FLOW_DIR)/$(stage).odb))
+
+$(FLOW_DIR)/reports/%.clock_report.txt: $(FLOW_DIR)/stamps/clock_%.sum
+	rm -f $@.new
+	CLOCK_DATABASE=$(FLOW_DIR)/$*.odb CLOCK_REPORT=$@.new $(OPENROAD_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/$*.clock_report.log 2>&1 || true
+	test -s $@.new
+	mv $@.new $@
+
+route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/routed.png $(FLOW_DIR)/reports/5_1_grt.congestion.png \
+	$(FLOW_DIR)/reports/4_1_cts.clock_report.txt $(FLOW_DIR)/reports/5_1_grt.clock_report.txt
 
 # VIEWS
 

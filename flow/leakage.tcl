@@ -16,7 +16,7 @@ read_constraints constraints/upupa_rvb.func.sdc
 
 # Leakage does not depend on parasitics or activity, so neither is loaded and only the leakage columns are kept.
 set json $::env(FLOW_DIR)/reports/leakage_$::env(LEAKAGE_LABEL).json
-report_power -format json > $json
+report_power -format json -digits 4 > $json
 set text [read_file $json]
 foreach group {Sequential Combinational Clock Macro Total} {
     if {![regexp "\"$group\": \{\[^\}\]*\"leakage\": (\[-0-9.e+\]+)" $text -> watts]} {
@@ -24,7 +24,7 @@ foreach group {Sequential Combinational Clock Macro Total} {
     }
     dict set leakage $group $watts
 }
-set cells [expr {[dict get $leakage Total] - [dict get $leakage Macro]}]
+set cells [expr {[dict get $leakage Sequential] + [dict get $leakage Combinational] + [dict get $leakage Clock]}]
 set line [format "%-7s cells %8.2f uW  macros %8.2f uW  total %8.2f uW  (%s)" $::env(LEAKAGE_LABEL) \
     [expr {1e6 * $cells}] [expr {1e6 * [dict get $leakage Macro]}] [expr {1e6 * [dict get $leakage Total]}] \
     [file tail $::env(STAGE_INPUT)]]
