@@ -6,11 +6,19 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $::env(FLOW_DIR)/libraries.tcl
 source $platform_dir/liberty_suppressions.tcl
 
-proc open_stage {} {
+# A routed stage passes its extraction, which is read ahead of the constraints: the port budgets count from the
+# register whose clock arrival is nearest the mean when the SDC is read, and with the parasitics read afterwards the
+# flow took another register than sign-off and read the bev_tready path 8.4 ps better (run full-6).
+proc open_stage {{spef ""}} {
     define_corners slow fast
     foreach library $::slow_libraries { read_liberty -corner slow $library }
     foreach library $::fast_libraries { read_liberty -corner fast $library }
     read_db $::env(STAGE_INPUT)
+    if {$spef ne ""} {
+        # ASAP7 has one set of extraction rules, so both corners read the same file.
+        read_spef -corner slow $spef
+        read_spef -corner fast $spef
+    }
     read_constraints constraints/upupa_rvb.flow.sdc
     source $::platform_dir/setRC.tcl
     # The platform leaves M8 and M9 without resistance, which stops power analysis (PSM-0021). Values from the extraction rules.

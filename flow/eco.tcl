@@ -1,30 +1,107 @@
-set ::clock_tree_built 1
-source flow/common.tcl
+source flow/vt_common.tcl
 source flow/gate.tcl
-open_stage
-# ASAP7 has one set of extraction rules, so both corners read the same file.
-read_spef -corner slow $::env(EXTRACT_SPEF)
-read_spef -corner fast $::env(EXTRACT_SPEF)
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0
 
-set block [ord::get_db_block]
-set setup [sta::worst_slack -scene slow -max]
-set hold [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
-puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup $hold]
+# VIOLATIONS
 
-# NETS LEFT WITH ROUTING VIOLATIONS
+# Pins over their max slew at either corner, as the timer's check reports them.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "unparsed slew check line: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
 
-# Detailed routing can end with a few violations it cannot clear. In the first full pass all but one were Rect Only
-# markers where the double-width trunk rule meets the narrow clk pin and buffer pins. Each net named in the detailed
-# route's last report loses its wires and its non-default rule, and is routed again below.
+proc status_line {label} {
+    return [format "%s  %d pins over max slew" [timing_line $label] [llength [slew_violators]]]
+}
+
 set drc_report $::env(FLOW_DIR)/reports/5_2_route.drc.rpt
 if {![file exists $drc_report]} {
     error "no detailed-route report $drc_report"
 }
+set found_markers [regexp -all -line {^\s*violation type:} [read_file $drc_report]]
+set found_setup [sta::worst_slack -scene slow -max]
+set found_hold [worst_hold]
+set found_slew [llength [slew_violators]]
+set report [list [format "%s  %d routing violations" [status_line found] $found_markers]]
+
+# VT TWINS
+
+# Setup misses take the SLVT twin of the cells on their paths, hold misses the next slower twin one cell at a time, and
+# the driver of a net over its slew limit its SLVT twin. None of these needs new routing.
+set setup_margin 3.0
+for {set round 1} {$round <= 3 && [sta::worst_slack -scene slow -max] < $setup_margin} {incr round} {
+    set swapped 0
+    foreach inst [cells_below $setup_margin setup] {
+        if {[flavour $inst] eq "SL"} continue
+        $inst swapMaster [twin $inst SL]
+        incr swapped
+    }
+    lappend report [format "%s  %d cells to SLVT" [status_line "setup round $round"] $swapped]
+    if {!$swapped} break
+}
+
+set steps {SL L L R}
+foreach inst [expr {[worst_hold] < 0 ? [cells_below 0.0 hold] : {}}] {
+    if {[flavour $inst] in {R ""} || [cell_slack $inst] < 40.0} continue
+    set setup_before [sta::worst_slack -scene slow -max]
+    set hold_before [worst_hold]
+    set original [$inst getMaster]
+    $inst swapMaster [twin $inst [dict get $steps [flavour $inst]]]
+    if {[sta::worst_slack -scene slow -max] < min($setup_before, $setup_margin) || [worst_hold] < $hold_before} {
+        $inst swapMaster $original
+    }
+}
+lappend report [status_line "hold"]
+
+set faster {R SL L SL}
+set drivers {}
+foreach pin_name [slew_violators] {
+    set pin [get_pins $pin_name]
+    set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set drivers [$driver getInst] 1
+}
+set swapped 0
+foreach inst [dict keys $drivers] {
+    if {[flavour $inst] ni {R L}} continue
+    set master [twin $inst [dict get $faster [flavour $inst]]]
+    if {$master eq "NULL"} continue
+    set hold_before [worst_hold]
+    set original [$inst getMaster]
+    $inst swapMaster $master
+    if {[worst_hold] < min(0.0, $hold_before)} {
+        $inst swapMaster $original
+    } else {
+        incr swapped
+    }
+}
+lappend report [format "%s  %d slew drivers to SLVT" [status_line "slew"] $swapped]
+puts [join $report \n]
+
+# RESIZING WITH INCREMENTAL ROUTING
+
+# With ECO_REROUTE=1, slew misses that Vt twins left are repaired by stronger drivers and buffers, and the nets on new,
+# resized or moved cells are routed again together with the nets that detailed routing left with violations. Where the
+# router stops with DRT-1231 (a pin without an access point) on a net that was not touched, that net loses its wires too
+# and the router starts again, at most four times. A reroute that leaves more routing violations than it found stops the
+# stage, and flow/flow.mk then runs it without the reroute.
+set markers $found_markers
 set drc_nets {}
 foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]] {
     set net [$block findNet $name]
@@ -34,22 +111,14 @@ foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]
     if {$net eq "NULL"} {
         error "net $name of $drc_report is not in the database"
     }
-    # The supply nets' straps and rails stay; the signal net on the other side of the marker is routed again.
-    if {[$net isSpecial]} continue
-    dict set drc_nets $name $net
+    if {![$net isSpecial]} {
+        dict set drc_nets $name $net
+    }
 }
-puts "[dict size $drc_nets] nets with routing violations after detailed routing"
-
-# REPAIR
-
-# Timing is repaired before this stage, by Vt swaps that need no new routing (flow/vt_swap.tcl): repair_timing on the
-# routed database stopped in run full-2 with RSZ-0074 (no global route to build a net's tree from, after
-# global_route -start_incremental on a database read from disk). With ECO_REROUTE=1 (make ECO_REROUTE=1; off by default)
-# the nets above are routed again; where the router stops with DRT-1231 (a pin without an access point) on a net that
-# was not touched, that net loses its wires too and the router starts again. Misses stand in the stage's gate file.
-set markers [regexp -all -line {^\s*violation type:} [read_file $drc_report]]
-if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
-    puts "the database passes unchanged"
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) && ([dict size $drc_nets] || [llength [slew_violators]])}]
+if {!$reroute} {
+    lappend report "no reroute: ECO_REROUTE is off or nothing is left for it"
+    refill
 } else {
     set before {}
     foreach inst [$block getInsts] {
@@ -58,8 +127,10 @@ if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_R
 
     remove_fillers
     global_route -start_incremental
+    # The SPEF stands for every net that repair leaves alone; its own nets are estimated from placement (EST-0027).
+    repair_design -slew_margin 0
 
-    # Cells that kept their master are locked, so legalization moves only new and resized ones.
+    # Cells that kept their master and place are locked, so legalization moves only new and resized ones.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -74,11 +145,16 @@ if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_R
         $inst setPlacementStatus PLACED
     }
 
-    # Every net on a new, resized or moved cell loses its wires and is routed again, as do the nets with violations.
     set touched $drc_nets
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+            if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+            # A Vt twin keeps its pins, so its nets keep their wires.
+            if {[regsub {_ASAP7_75t_\w+$} [lindex [dict get $before $name] 0] {}] eq [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]} continue
+        }
+        incr changed
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -86,24 +162,18 @@ if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_R
             }
         }
     }
-    dict for {name net} $drc_nets {
+    dict for {name net} $touched {
         if {[$net getNonDefaultRule] ne "NULL"} {
-            puts "$name: non-default rule [[$net getNonDefaultRule] getName] removed"
             $net setNonDefaultRule NULL
         }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "[dict size $touched] nets to route again"
+    puts "$changed new, resized or moved cells, [dict size $touched] nets to route again"
     global_route -end_incremental
 
     set violations $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).drc.rpt
-    # The router can stop in its first pass with DRT-1231 on a pin of a net that was not touched. That net loses its
-    # wires too, and the router starts again, at most four times.
     for {set attempt 1} {1} {incr attempt} {
         # The error's own text names only its code; the pin is in the log.
         utl::teeStringBegin
@@ -129,20 +199,27 @@ if {![dict size $drc_nets] || !([info exists ::env(ECO_REROUTE)] && $::env(ECO_R
             odb::dbWire_destroy [$net getWire]
         }
     }
-    set before_reroute $markers
     set markers [regexp -all -line {^\s*violation type:} [read_file $violations]]
-    # On the routed database of run full-2 the reroute of 8 nets (and of the scan-enable branch named by DRT-1231) ended
-    # with 106 violations against the 6 it started from. A reroute that leaves more than it found stops the stage, and
-    # flow/flow.mk then passes the database on unchanged.
-    if {$markers > $before_reroute} {
-        error "the ECO reroute left $markers violations, more than the $before_reroute before it"
+    lappend report "reroute of [dict size $touched] nets: $markers routing violations, $found_markers before"
+    # On the routed database of run full-2 a reroute of 8 nets ended with 106 violations against the 6 it started from.
+    if {$markers > $found_markers} {
+        puts [join $report \n]
+        error "the ECO reroute left $markers routing violations, more than the $found_markers before it"
     }
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    check_placement -verbose
+    refill
+    # The new wires are not in the SPEF read above, so the figures after the reroute come from the final stage.
+    lappend report "timing after the reroute: see the final stage's report, which reads a new extraction"
 }
 
-stage_gate [expr {$setup >= 0 && $hold >= 0 && $markers == 0}] \
-    [format "extracted setup %.1f ps and hold %.1f ps at the stage's input; %d routing violations" $setup $hold $markers]
+set left_setup [sta::worst_slack -scene slow -max]
+set left_hold [worst_hold]
+set left_slew [llength [slew_violators]]
+lappend report [format "%s  %d routing violations" [status_line left] $markers]
+write_report $::env(STAGE_NAME).eco.txt $report
+
+stage_gate [expr {$left_setup >= 0 && $left_hold >= 0 && $left_slew == 0 && $markers == 0}] \
+    [format "found setup %.1f ps, hold %.1f ps, %d slew pins, %d routing violations; left setup %.1f ps, hold %.1f ps, %d slew pins, %d routing violations" \
+        $found_setup $found_hold $found_slew $found_markers $left_setup $left_hold $left_slew $markers]
 
 check_supplies
 check_constraints

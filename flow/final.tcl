@@ -1,9 +1,6 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-open_stage
-# ASAP7 has one set of extraction rules, so both corners read the same file.
-read_spef -corner slow $::env(EXTRACT_SPEF)
-read_spef -corner fast $::env(EXTRACT_SPEF)
+open_stage $::env(EXTRACT_SPEF)
 
 # DATABASE, DEF AND NETLIST
 

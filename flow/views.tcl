@@ -10,6 +10,7 @@ foreach library [set ::${corner}_libraries] {
     read_liberty -corner $corner $library
 }
 read_db $::env(STAGE_INPUT)
+read_spef -corner $corner $::env(EXTRACT_SPEF)
 set ::clock_tree_built 1
 # The model would count the SDC's driving cell on clk into every arc, about 25 ps, which flatters hold at the top. The
 # views read a copy of the func mode's SDC that leaves clk out of set_driving_cell.
@@ -23,7 +24,6 @@ puts -nonewline $channel $text
 close $channel
 read_constraints $view_sdc
 source $::platform_dir/setRC.tcl
-read_spef -corner $corner $::env(EXTRACT_SPEF)
 
 set_clock_latency -source 0 [all_clocks]
 
