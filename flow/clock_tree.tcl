@@ -186,13 +186,16 @@ repair_clock_nets
 # H-tree's branch points, up to 72 um from registers that sit in two groups at the net's ends (run full-6). The global
 # router routes leaf nets as signals on M2 to M4, so leaves are estimated here on M2 (46 ohm/um, the worst of the three)
 # and not on the clock's M5. Each net into clock pins whose loads then see more than 58 ps at the slow corner (about
-# 52 at the typical one) is rebuilt as a small tree of LVT buffers: a net wider than 30 um (driver and loads) or with too
+# 52 at the typical one) is rebuilt as a small tree of LVT buffers: a net wider than 70 um (driver and loads) or with too
 # many loads is halved along its longer side, each half getting a buffer at its centre (see split_net). A slow clock
 # gate driving registers becomes an ICGx3 instead. The estimate alone missed the occupancy rows, whose leaf buffers stand
 # 35 to 50 um from registers gathered at both ends of a row: at global route they read 112 ps at TT (trial leaf-d). A
-# net into register clock pins only whose farthest load lies over 35 um from its driver is therefore rebuilt too.
+# net into register clock pins only (the tree builder's dummy loads aside) whose farthest load lies over 35 um from its
+# driver is therefore rebuilt too, unless it clocks port registers. Halving such nets at a 30 um span (trial leaf-f)
+# stacked three buffers on an egress port leaf and took its registers to 386 ps at SS, so those nets only take a
+# repeater at their registers.
 set leaf_target_ps 58.0
-set leaf_span [expr {30 * $units}]
+set leaf_span [expr {70 * $units}]
 set leaf_reach [expr {35 * $units}]
 set leaf_size 12
 set leaf_buffer BUFx8_ASAP7_75t_L
@@ -266,12 +269,12 @@ proc net_loads {net} {
 # treated the same way. A driver that is still far from the loads it keeps gets a repeater at their centre. Each halving adds
 # one buffer to the path of its loads, so a leaf of twelve loads over 150 um gains two.
 proc split_net {net depth} {
-    global leaf_span leaf_size
+    global leaf_span leaf_size leaf_reach
     if {$depth > 6} return
     set loads [net_loads $net]
     set driver_point [centre [[$net getFirstOutput] getInst]]
     set load_points [lmap load $loads {lrange $load 1 2}]
-    if {[span [concat [list $driver_point] $load_points]] <= $leaf_span && [llength $loads] <= $leaf_size} return
+    if {[span [concat [list $driver_point] $load_points]] <= $leaf_span && [llength $loads] <= $leaf_size && [reach $net] <= $leaf_reach} return
     if {[llength $loads] > 2 && ([llength $loads] > $leaf_size || [span $load_points] > $leaf_span)} {
         set xs [lmap point $load_points {lindex $point 0}]
         set ys [lmap point $load_points {lindex $point 1}]
@@ -284,24 +287,37 @@ proc split_net {net depth} {
         }
         set loads [net_loads $net]
         set load_points [lmap load $loads {lrange $load 1 2}]
-        if {[span [concat [list $driver_point] $load_points]] <= $leaf_span} return
+        if {[span [concat [list $driver_point] $load_points]] <= $leaf_span && [reach $net] <= $leaf_reach} return
     }
     # The loads are close together but the driver is not: a repeater at the loads' centre, so that the long wire becomes
     # a net between buffers, which the router keeps on M5 to M7. A net whose loads are spread and few (two far apart) is
     # left as it is.
-    lassign [mean $load_points] x y
-    lassign $driver_point dx dy
-    if {[span $load_points] > $leaf_span || abs($x - $dx) + abs($y - $dy) <= $leaf_span / 2} return
-    leaf_buffer $net $loads $x $y
+    if {[span $load_points] > $leaf_span || [reach $net] <= $leaf_reach} return
+    leaf_buffer $net $loads {*}[mean $load_points]
 }
 
+# Dummy loads of the tree builder (clkload*) drive nothing and do not count.
 proc only_registers {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-            return 0
+        if {![$iterm isInputSignal] || [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                return 0
+            }
         }
     }
     return 1
+}
+
+# A repeater adds its delay to the port registers' insertion, which is already at the specification's limit: the egress
+# port gate's branch is the slowest of the tree and carries no delay buffer to take off (trial leaf-f, 386 ps at SS).
+proc port_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::port_registers [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Manhattan distance from a net's driver to its farthest load.
@@ -333,7 +349,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         if {!$sinks} continue
         set slew [worst_load_slew $net]
-        if {$slew > $leaf_target_ps || ([only_registers $net] && [reach $net] > $leaf_reach)} {
+        if {$slew > $leaf_target_ps || ([only_registers $net] && ![port_leaf $net] && [reach $net] > $leaf_reach)} {
             lappend slow_nets [list $net $slew]
         }
     }
