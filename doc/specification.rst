@@ -164,7 +164,8 @@ There is one clock, ``clk``, at 889 ps in ``func`` and 10 ns in ``shift``. Setup
 * The clock enters mid-way up the west edge and runs east on a trunk to a root at the centre of the strip. The trunk uses M5 to M7 with a double-width rule.
 * SRAM clock pins hang on the register tree, not a separate macro tree, so the banks and their request registers see the same latency.
 * Clock gates are the platform's ICG behind ``clock_gate``, with SE tied to ``scan_en``: window entries, wide pipeline registers, occupancy rows of 32 bits, FIFOs and configuration.
-* Clock-pin slew is at most 60 ps at TT (the sign-off bar for ASAP7). The tree builder gives a gated clock with few sinks few levels, so one leaf can span 150 um, and on M5 (about 19 ohm and 0.17 fF a micron) such a leaf saw 187 ps. After the tree, every net into clock pins whose loads see more than 58 ps at SS is split into halves with an LVT buffer at the centre of each (``flow/clock_tree.tcl``). Nets between the tree's own buffers are left as built, since a buffer there would add its delay to the port registers.
+* Clock-pin slew is at most 60 ps at TT (the sign-off bar for ASAP7). The global router routes a net that drives register clock pins as a signal, on M2 to M4 (31 to 46 ohm a micron), and only the nets between the tree's buffers on M5 to M7, so a leaf's slew grows with the square of its reach. Register leaves are clustered at 16 within 35 um. Gated nets are not clustered by the tree builder, and after the tree every net into clock pins whose loads see more than 58 ps at SS is split into halves with an LVT buffer at the centre of each, while a register leaf whose farthest register lies more than 35 um from its buffer takes one LVT repeater at its registers (``flow/clock_tree.tcl``). Leaves of port registers and nets between the tree's own buffers are left as built, since a buffer there would add its delay to the port registers.
+* The tree builder balances the gated branches and the register tree with delay buffers. Two of them come off every port register's clock path, so that the port registers sit about 40 ps earlier than the rest and within the 350 ps limit.
 * The block is hardened flat as one level, with no hardened partition inside it, so there is no flat timing across a hierarchy to check: the block's own timing is its whole timing.
 
 Port budgets
@@ -217,12 +218,12 @@ The product's leakage budget sets the mix: SLVT at most 35% of cells, RVT at lea
 * Timing is closed with LVT cells and SLVT on critical paths. Clock buffers and the flops of critical paths are LVT.
 * Flops with slack (egress FIFO, port and skid registers, lane queues, configuration, counters, SRAM write-data registers) and hold buffers are RVT from the start.
 * After detailed routing, timing is repaired on the extracted database by Vt swaps, which keep each cell's footprint and pins and so need no new routing: every cell on a path that misses setup takes its SLVT twin, and a cell on a path that misses hold takes its next slower twin where its setup slack is 40 ps or more, one cell at a time and kept only if neither setup nor hold gets worse.
-* Leakage recovery then swaps cells with slack to RVT until the shares hold, with timing checked again at every corner. TT leakage is reported before and after recovery.
+* Leakage recovery then moves cells one Vt slower (SLVT to LVT, LVT to RVT) in rounds, by the slack at each cell's own outputs, and takes back the swapped cells on any path that falls below 3 ps of setup or below zero hold. TT leakage is reported on the timing-clean database before recovery and again after it.
 
 Scan
 ----
 
-Eight chains of about equal length, stitched by placement, start and end on the west edge. Flops are swapped to the platform's SDFH scan flops after placement. These have QN only, so the chains invert. No lockup latches are needed with one clock. In shift mode every clock gate is open and every SRAM is disabled. Each ``scan_out`` is the last flop's QN ANDed with ``scan_en``, so that it is 0 in ``func`` mode even where the chain's last flop has no reset, and a buffer drives the port.
+Eight chains of about equal length, stitched by placement, start and end on the west edge. After the clock tree each chain takes the flops of one clock leaf together, in the order in which it first reaches the leaf, because a hop between two leaves carries 10 to 30 ps of hold skew from on-chip variation below their common point and needs hold buffers. Flops are swapped to the platform's SDFH scan flops after placement. These have QN only, so the chains invert. No lockup latches are needed with one clock. In shift mode every clock gate is open and every SRAM is disabled. Each ``scan_out`` is the last flop's QN ANDed with ``scan_en``, so that it is 0 in ``func`` mode even where the chain's last flop has no reset, and a buffer drives the port.
 
 Verification
 ------------
