@@ -100,7 +100,7 @@ puts [join $report \n]
 # resized or moved cells are routed again together with the nets that detailed routing left with violations. Where the
 # router stops with DRT-1231 (a pin without an access point) on a net that was not touched, that net loses its wires too
 # and the router starts again, at most four times. A reroute that leaves more routing violations than it found stops the
-# stage, and flow/flow.mk then runs it without the reroute.
+# stage, and flow/flow.mk then runs it again with ECO_NO_ROUTE set, which keeps only the Vt twins.
 set markers $found_markers
 set drc_nets {}
 foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]] {
@@ -115,9 +115,12 @@ foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]
         dict set drc_nets $name $net
     }
 }
-set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) && ([dict size $drc_nets] || [llength [slew_violators]])}]
-if {!$reroute} {
-    lappend report "no reroute: ECO_REROUTE is off or nothing is left for it"
+# The nets that detailed routing left with violations are routed again in any case: run full-7 left two at
+# x = 146.5 um, the spot of runs full-2 and full-3, and routing those three nets again came out clean, on its routed
+# database in nine iterations (trial eco-4) and on its database after the Vt stages as well (trial eco-5).
+set new_cells [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) && [llength [slew_violators]]}]
+if {[info exists ::env(ECO_NO_ROUTE)] || (![dict size $drc_nets] && !$new_cells)} {
+    lappend report "no reroute: no routing violation and no new cell, or the reroute was refused before"
     refill
 } else {
     set before {}
@@ -128,7 +131,9 @@ if {!$reroute} {
     remove_fillers
     global_route -start_incremental
     # The SPEF stands for every net that repair leaves alone; its own nets are estimated from placement (EST-0027).
-    repair_design -slew_margin 0
+    if {$new_cells} {
+        repair_design -slew_margin 0
+    }
 
     # Cells that kept their master and place are locked, so legalization moves only new and resized ones.
     set locked {}

@@ -121,20 +121,23 @@ $(FLOW_DIR)/reports/vt_mix.txt $(FLOW_DIR)/reports/leakage.txt: $(FLOW_DIR)/5_3_
 
 # ECO round on the routed database: Vt twins for the last setup, hold and slew misses, then, with ECO_REROUTE=1, stronger
 # drivers or buffers with incremental routing. Should the reroute fail or leave more routing violations than it found,
-# the stage runs once more without it and passes the Vt-only result on, its gate file naming what is left. The reroute
-# is off by default: on run full-2's database it left 104 violations where it found 6 (trial eco-1), and on run full-6's
-# 118 where it found none, after four nets and three DRT-1231 restarts (trial eco-2).
+# the stage runs once more without it and passes the Vt-only result on, its gate file naming what is left. Nets left with
+# routing violations are always routed again; new cells are off by default: on run full-2's database a reroute left 104
+# violations where it found 6 (trial eco-1), and on run full-6's 118 where it found none, after four new buffers and
+# three DRT-1231 restarts (trial eco-2).
 $(FLOW_DIR)/stamps/5_4_eco.sum: flow/eco.tcl $(VT_COMMON) $(FLOW_DIR)/5_3_leakage.odb
 
 ECO_REROUTE ?= 0
+# Eight threads, since the reroute runs the detailed router over the whole block.
 ECO_RUN = STAGE_INPUT=$(FLOW_DIR)/5_3_leakage.odb STAGE_OUTPUT=$@ STAGE_NAME=5_4_eco EXTRACT_SPEF=$(FLOW_DIR)/5_3_leakage.spef
+ECO_OPENROAD = openroad -exit -no_splash -threads 8
 
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/stamps/5_4_eco.sum
 	$(call EXTRACT,$(FLOW_DIR)/5_3_leakage.odb,$(FLOW_DIR)/5_3_leakage.spef)
 	rm -f $@
-	if [ "$(ECO_REROUTE)" = 1 ]; then $(ECO_RUN) ECO_REROUTE=1 $(OPENROAD_RUN) flow/eco.tcl > $(FLOW_DIR)/logs/5_4_eco_reroute.log 2>&1 || \
-		{ rm -f $@; echo "ECO reroute refused (see $(FLOW_DIR)/logs/5_4_eco_reroute.log): the stage runs again without it"; }; fi
-	test -s $@ || { $(ECO_RUN) ECO_REROUTE=0 $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0; }
+	$(ECO_RUN) ECO_REROUTE=$(ECO_REROUTE) $(ECO_OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_4_eco.log 2>&1 || \
+		{ rm -f $@; echo "ECO reroute refused (see $(FLOW_DIR)/logs/5_4_eco.log): the stage runs again without it"; }
+	test -s $@ || { $(ECO_RUN) ECO_NO_ROUTE=1 $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco_vt.log; test $${PIPESTATUS[0]} -eq 0; }
 
 # FINAL
 
