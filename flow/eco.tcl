@@ -115,12 +115,14 @@ foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]
         dict set drc_nets $name $net
     }
 }
-# The nets that detailed routing left with violations are routed again in any case: run full-7 left two at
-# x = 146.5 um, the spot of runs full-2 and full-3, and routing those three nets again came out clean, on its routed
-# database in nine iterations (trial eco-4) and on its database after the Vt stages as well (trial eco-5).
-set new_cells [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) && [llength [slew_violators]]}]
-if {[info exists ::env(ECO_NO_ROUTE)] || (![dict size $drc_nets] && !$new_cells)} {
-    lappend report "no reroute: no routing violation and no new cell, or the reroute was refused before"
+# With ECO_REROUTE=1 the nets that detailed routing left with violations are routed again, and slew misses take new
+# cells. It is off by default. In run full-7 two violations at x = 146.5 um (the spot of full-2 and full-3) came out
+# clean when their three nets were routed again (trials eco-4 and eco-5), but the reroute left the clock trunk's first
+# net open at the port buffer's M1 output, and sign-off then failed LVS, parasitics and setup (-0.2 ps).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+set new_cells [expr {$reroute && [llength [slew_violators]]}]
+if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] && !$new_cells)} {
+    lappend report "no reroute: ECO_REROUTE is off, nothing is left for it, or it was refused before"
     refill
 } else {
     set before {}
