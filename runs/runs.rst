@@ -16,6 +16,13 @@ full-3    b8906d5  GDS, sign-off   -66.6    -1,090     +21.3 / -1.0     0       
 leaf-1    e2a012c  global route    -32.8    -139.8     +23.0 / +0.8     0         n/a   8,983, 59.0%
 full-4    e2a012c  GDS, sign-off   -23.9    -24.6      +19.6 / -1.6     0         0     n/r
 full-6    088dd4b  GDS, sign-off   +1.4     0          +19.8 / +2.9     0         0     8,794, 58.9%
+leaf-a    (tree)   global route    -2.8     -2.8       +22.1 / +9.9     0         n/a   9,011, 59.1%
+leaf-b    (tree)   global route    +9.2     0          +21.8 / +9.6     0         n/a   8,950, 58.9%
+leaf-d    (tree)   global route    +6.6     0          +23.7 / +9.2     0         n/a   9,043, 59.2%
+leaf-e    (tree)   global route    +10.4    0          +24.4 / +8.2     0         n/a   9,079, 59.3%
+leaf-f    (tree)   global route    +9.9     0          +18.8 / +7.9     0         n/a   8,708, 58.1%
+leaf-g    (tree)   global route    -0.4     -0.4       +19.0 / +7.9     0         n/a   8,681, 58.0%
+full-7    49c25ed  GDS, sign-off   +3.8     0          +14.6 / +1.5     0         2     8,680, 58.0%
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -24,7 +31,10 @@ Records:
 * ``first_pass.rst``: scan stitching, the clock tree and the first global route, which stopped before detailed routing, and the RTL fix that followed.
 * ``full_pass.rst``: the first full passes, ``full-1`` from a fresh clone (stopped at fill after detailed routing) and ``full-2`` through GDS and the full ``signoff`` run.
 * ``second_pass.rst``: fresh-clone runs ``full-3`` to ``full-6``, the trials ``leaf-1`` (clock leaves and placement density, to global route), ``vt-1`` (Vt repair on the routed database of ``full-2``) and ``eco-1`` (the ECO reroute there).
+* ``closure.rst``: the trials ``leaf-a`` to ``leaf-h`` (clock leaves, port-register latency and scan order, to global route on ``full-6``'s placement), ``vt-3`` and ``eco-2`` to ``eco-5`` (Vt stages and ECO on routed databases) and the closure run ``full-7``.
 
 ``full-4``: slack from its sign-off run, after the Vt repair of e2a012c (the path-based version); it ran at the lowest priority beside ``full-6``. ``full-1`` and ``leaf-1``: slack and area are at global route, DRC is the detailed router's count when the stage stopped. ``full-3`` and ``full-6``: as ``full-2``, but slack from the sign-off run (``full-6``: the flow's own extraction read +5.6 ps), with area from the project's utilization check (``full-6`` ran from ebff16e up to detailed routing and from 088dd4b after it) and TNS from the sign-off run (``full-3``: -1.09 ns over 68 endpoints). ``full-2``: slack is extracted at the final database, DRC is the router's count, and area is the sign-off figure without fill (the stage report counts fill: 19,031.8 um2).
 
-n/r: not reported by the stage, which stopped at its own gate.
+``leaf-*``: working folders with ``full-6``'s build copied up to the stitched placement, to global route; (tree) marks flow changes that were not yet committed, recorded in ``closure.rst``. ``full-7``: fresh clone at 49c25ed, its ECO stage and later from 176393d (``closure.rst``); slack from its sign-off run, which the flow's final report matches, DRC the router's count, area from the project's utilization check. Release 1.0 is its layout with its views committed (41295cb, ``release.rst``).
+
+n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.
