@@ -214,7 +214,7 @@ release commit) the results are in ``runs/release.rst``:
 * DRC clean, IR drop 1.10% and 1.19%, power 52.22 mW on the workload at TT.
 
 The project's checks: four-state PASS, scan shift PASS through all eight chains (broken chain rejected), clock report
-PASS (port registers 265.7 to 347.5 ps at SS by its own list of 427, clock-pin slew 47.9 ps at TT), Vt mix PASS,
+PASS (port registers 272.6 to 347.5 ps at SS by its own list of 427, clock-pin slew 47.9 ps at TT), Vt mix PASS,
 utilization 53.0% to 58.0%, views PASS (faulty LEF rejected).
 
 Not done or not checked
