@@ -34,52 +34,21 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
     -repair_clock_nets -apply_ndr none
 report_cts -out_file $::env(FLOW_DIR)/reports/4_1_cts.cts.txt
 
-# PORT REGISTER LATENCY
+# PORT REGISTERS
 
-# The tree builder balances the register tree and the clock gates' branches against the slowest gated branch with chains
-# of delay buffers, about 20 ps each at SS. Port registers hang on those chains: in trials b and leaf-d their insertion
-# reached 353 to 368 ps at global route, against the specification's 350. Two delay buffers come off every path from clk
-# to a port register, which leaves those registers about 40 ps earlier than the gated branches; repair after the tree
-# takes the skew. Port registers are the flops that rv_ and bev_ inputs reach or that feed rv_ and bev_ outputs.
-set port_delay_cut 2
-set inputs [get_ports {rv_tvalid rv_tdata[*] rv_tkeep[*] rv_tlast rv_tuser[*] bev_tready}]
-set outputs [get_ports {rv_tready bev_tvalid bev_tdata[*] bev_tkeep[*] bev_tlast bev_tuser[*]}]
+# Sign-off counts as port registers the flops that any input other than clk and scan_en reaches, the chain heads behind
+# scan_in and the reset's first stage among them, and the flops that feed an output other than scan_out, which func mode
+# gates off. Each must lie within 5% of the period of the mean clock arrival at all flops.
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|scan_en)$}]
+set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_out}]
 set port_registers {}
-foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
+foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]] {
     if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
         dict set port_registers [sta::sta_to_db_inst $cell] 1
     }
 }
-set cut {}
-dict for {inst -} $port_registers {
-    # Walk from the register's clock pin up to clk, and keep the delay buffers nearest clk.
-    set chain {}
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        if {[string match delaybuf_* [$driver getName]]} {
-            set chain [linsert $chain 0 $driver]
-        }
-        set input [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    foreach buffer [lrange $chain 0 [expr {$port_delay_cut - 1}]] {
-        dict set cut $buffer 1
-    }
-}
-foreach buffer [dict keys $cut] {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-}
-puts "[dict size $cut] delay buffers taken off the clock paths of [dict size $port_registers] port registers"
+puts "[dict size $port_registers] port registers"
 
 # TRUNK
 
@@ -371,6 +340,172 @@ puts "leaf splitting added $leaf_buffers buffers"
 source $::platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+
+# PORT REGISTER LATENCY
+
+# The tree builder balances the free-running registers and the clock gates' branches against the slowest gated branch with
+# chains of delay buffers, about 20 to 30 ps each at SS, which puts the port registers near 380 ps. Taking off the two
+# delay buffers nearest clk on every port register's path (runs full-6 and full-7) met the 350 ps of insertion, but the
+# ingress port registers lost two buffers where the egress ones had only one to lose: sign-off then read them 46 ps
+# before the mean arrival. The buffers that come off are now chosen together from the first three of each port path.
+# From the latest port register's insertion that cutting all of them would give, 5 ps are allowed, and within that the set
+# whose port registers lie closest to the mean arrival of all flops is taken. Arrivals are midway between early and late at
+# the slow corner, as sign-off reads them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc clock_arrival {inst pin_name} {
+    set pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "name==$pin_name"]
+    set early ""
+    set late ""
+    foreach vertex [$pin vertices] {
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} continue
+                set time [expr {[$path arrival] * 1e12}]
+                if {$side eq "min" && ($early eq "" || $time < $early)} {
+                    set early $time
+                }
+                if {$side eq "max" && ($late eq "" || $time > $late)} {
+                    set late $time
+                }
+            }
+            $paths finish
+        }
+    }
+    if {$early eq "" || $late eq ""} {
+        error "no clock arrival at [$inst getName]/$pin_name"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc delay_chain {inst} {
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match delaybuf_* [$driver getName]]} {
+            set chain [linsert $chain 0 $driver]
+        }
+        set input [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $chain
+}
+
+# Flops grouped by their chain of delay buffers: count, sum of arrivals, earliest and latest port register.
+proc arrival_groups {} {
+    set groups {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        set chain [delay_chain $inst]
+        set time [clock_arrival $inst CLK]
+        if {![dict exists $groups $chain]} {
+            dict set groups $chain {0 0.0 {} {}}
+        }
+        lassign [dict get $groups $chain] count sum first last
+        if {[dict exists $::port_registers $inst]} {
+            set first [expr {$first eq "" ? $time : min($first, $time)}]
+            set last [expr {$last eq "" ? $time : max($last, $time)}]
+        }
+        dict set groups $chain [list [expr {$count + 1}] [expr {$sum + $time}] $first $last]
+    }
+    return $groups
+}
+
+# Mean arrival and the port registers' earliest and latest arrival once the buffers in cut are gone.
+proc port_spread {groups delays cut} {
+    set count 0
+    set sum 0.0
+    set first ""
+    set last ""
+    dict for {chain entry} $groups {
+        lassign $entry members total early late
+        set shift 0.0
+        foreach buffer $chain {
+            if {[dict exists $cut $buffer]} {
+                set shift [expr {$shift + [dict get $delays $buffer]}]
+            }
+        }
+        incr count $members
+        set sum [expr {$sum + $total - $members * $shift}]
+        if {$early ne ""} {
+            set first [expr {$first eq "" ? $early - $shift : min($first, $early - $shift)}]
+            set last [expr {$last eq "" ? $late - $shift : max($last, $late - $shift)}]
+        }
+    }
+    return [list [expr {$sum / $count}] $first $last]
+}
+
+# Taking a buffer off makes the stage above it drive the buffer's load, so the result falls short of the estimate by up to
+# 10 ps (trial cts-1). A second round starts from the arrivals that the first one left.
+set groups [arrival_groups]
+lassign [port_spread $groups {} {}] mean first last
+puts [format "port registers before: %+.1f to %+.1f ps from the mean arrival %.1f ps, latest %.1f ps" \
+    [expr {$first - $mean}] [expr {$last - $mean}] $mean $last]
+for {set round 1} {$round <= 2} {incr round} {
+    set candidates {}
+    dict for {chain entry} $groups {
+        if {[lindex $entry 2] eq ""} continue
+        foreach buffer [lrange $chain 0 2] {
+            if {$buffer ni $candidates} {
+                lappend candidates $buffer
+            }
+        }
+    }
+    if {[llength $candidates] > 16} {
+        error "[llength $candidates] delay buffers on port register paths, more than the search takes"
+    }
+    set delays {}
+    set all {}
+    foreach buffer $candidates {
+        dict set delays $buffer [expr {[clock_arrival $buffer Y] - [clock_arrival $buffer A]}]
+        dict set all $buffer 1
+    }
+    set latest_limit [expr {[lindex [port_spread $groups $delays $all] 2] + 5.0}]
+    set best ""
+    for {set mask 0} {$mask < (1 << [llength $candidates])} {incr mask} {
+        set cut {}
+        for {set index 0} {$index < [llength $candidates]} {incr index} {
+            if {$mask & (1 << $index)} {
+                dict set cut [lindex $candidates $index] 1
+            }
+        }
+        lassign [port_spread $groups $delays $cut] mean first last
+        if {$last > $latest_limit} continue
+        set worst [expr {max($mean - $first, $last - $mean)}]
+        if {$best eq "" || $worst < [lindex $best 0] - 0.05 || (abs($worst - [lindex $best 0]) <= 0.05 && [dict size $cut] < [dict size [lindex $best 1]])} {
+            set best [list $worst $cut]
+        }
+    }
+    set cut [lindex $best 1]
+    if {![dict size $cut]} break
+    lassign [port_spread $groups $delays $cut] mean first last
+    puts [format "round %d expects %+.1f to %+.1f ps from the mean arrival %.1f ps, latest %.1f ps, %d of %d delay buffers off" \
+        $round [expr {$first - $mean}] [expr {$last - $mean}] $mean $last [dict size $cut] [llength $candidates]]
+    foreach buffer [dict keys $cut] {
+        puts [format "  %s off (%.1f ps)" [$buffer getName] [dict get $delays $buffer]]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set groups [arrival_groups]
+    lassign [port_spread $groups {} {}] mean first last
+    puts [format "round %d leaves %+.1f to %+.1f ps from the mean arrival %.1f ps, latest %.1f ps" \
+        $round [expr {$first - $mean}] [expr {$last - $mean}] $mean $last]
+}
 
 # LEGALIZATION
 

@@ -165,17 +165,20 @@ if {!$buffers} {
 
 # PORT REGISTERS
 
-# Port registers are the flops that a path from an rv_ or bev_ input ends at, or that a path to such an output starts from.
-set inputs [get_ports {rv_tvalid rv_tdata[*] rv_tkeep[*] rv_tlast rv_tuser[*] bev_tready}]
-set outputs [get_ports {rv_tready bev_tvalid bev_tdata[*] bev_tkeep[*] bev_tlast bev_tuser[*]}]
+# Port registers are the flops that a path from an input ends at, or that a path to an output starts from: the rv_ and
+# bev_ ports, rst_n and the scan inputs, whose chain heads sign-off counts in func mode too. clk and scan_en are left
+# out (scan_en reaches every flop, and func mode holds it at 0), and so are the scan outputs, which func mode gates off.
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|scan_en)$}]
+set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_out}]
 set port_registers {}
-foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
+foreach inst [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]] {
     set name [get_full_name $inst]
     if {$name ne "" && [regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
         dict set port_registers $name 1
     }
 }
-lappend lines "port registers: [dict size $port_registers] flops on rv_ and bev_ paths"
+lappend lines "port registers: [dict size $port_registers] flops on paths from [llength $inputs] inputs and to [llength $outputs] outputs"
 
 # ARRIVALS
 
@@ -288,6 +291,55 @@ foreach mode $modes {
     if {![llength $ports]} continue
     lassign [lindex $ports end] latest pin_name
     item [expr {$latest <= $limit_ps}] [format "%s SS insertion delay at port registers %.1f ps at most (limit %d), at %s" $mode $latest $limit_ps $pin_name]
+}
+
+# Sign-off holds every port register to within 5% of the period of the mean arrival at all flops, at each corner.
+set sink_kind {}
+foreach sink $sinks {
+    if {![lindex $sink 1]} {
+        dict set sink_kind [lindex $sink 0] 1
+    }
+}
+lappend lines ""
+foreach mode $modes {
+    set channel [open constraints/upupa_rvb.$mode.sdc]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^create_clock -name clk -period ([0-9.]+) } $text -> period]} {
+        item 0 "$mode unparsed: no create_clock on clk in constraints/upupa_rvb.$mode.sdc"
+        continue
+    }
+    set window [expr {0.05 * $period}]
+    foreach corner {ss tt ff} {
+        set scene ${mode}_$corner
+        set flops {}
+        foreach entry [expr {[dict exists $latencies $scene] ? [dict get $latencies $scene] : {}}] {
+            if {[dict exists $sink_kind [lindex $entry 1]]} {
+                lappend flops $entry
+            }
+        }
+        set ports [lsearch -all -inline -index 2 $flops 1]
+        if {![llength $flops] || ![llength $ports]} {
+            item 0 "$scene port window: no arrivals"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $flops {lindex $entry 0}]] / [llength $flops]}]
+        set worst {0.0 -}
+        set over 0
+        foreach entry $ports {
+            set offset [expr {[lindex $entry 0] - $mean}]
+            if {abs($offset) > abs([lindex $worst 0])} {
+                set worst [list $offset [lindex $entry 1]]
+            }
+            if {abs($offset) > $window} {
+                incr over
+            }
+        }
+        set early [expr {[tcl::mathfunc::min {*}[lmap entry $ports {lindex $entry 0}]] - $mean}]
+        set late [expr {[tcl::mathfunc::max {*}[lmap entry $ports {lindex $entry 0}]] - $mean}]
+        item [expr {$over == 0}] [format "%s port registers %+.1f to %+.1f ps from the mean arrival %.1f ps at %d flops (window %.1f), worst %s, %d of %d over" \
+            $scene $early $late $mean [llength $flops] $window [lindex $worst 1] $over [llength $ports]]
+    }
 }
 
 # The SDC's max transition on clock paths, where it sets one, binds every pin of the tree.
