@@ -72,6 +72,20 @@ proc cell_slack {inst {kind setup}} {
     return $worst
 }
 
+# Worst slack at any of a cell's signal pins. For a flop the data and scan inputs carry the paths that end there, which a
+# slower twin's longer setup time shortens, while its outputs show only the paths that start there.
+proc pin_slack {inst {kind setup}} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set slack [get_property [sta::find_pin [$iterm getName]] [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 # Cells that may change flavour and whose outputs lie below a slack limit. Reading pins, and not the timer's path
 # objects, matters: in run full-6 reading the points of paths from find_timing_paths crashed the session (signal 11 in
 # PathExpanded).

@@ -9,6 +9,9 @@ source flow/vt_common.tcl
 # sign-off's 1.42. A round that still misses after eight passes is undone whole. On run full-6's routed database every
 # round was kept (trial vt-3: RVT 55.8 to 82.8 %, TT cell leakage 173.2 to 47.8 uW, setup 5.6 to 3.2 ps).
 set margin 3.0
+# Slack is read at every signal pin of a cell, not at its outputs alone. In run full-7 every LVT-to-RVT round was undone,
+# since setup stayed under the margin with nothing left to take back: a flop swapped to RVT has a longer setup time,
+# which the paths ending at its data pin pay, while its outputs kept their slack.
 set start_setup [sta::worst_slack -scene slow -max]
 set setup_limit [expr {min($start_setup, $margin)}]
 set hold_limit [expr {min(0.0, [worst_hold])}]
@@ -21,7 +24,7 @@ foreach {from floor} {SL 150 L 150 SL 80 L 80 SL 40 L 40 SL 20 L 20} {
         if {[flavour $inst] ne $from} continue
         set master [twin $inst [dict get $steps $from]]
         if {$master eq "NULL"} continue
-        if {[cell_slack $inst] > $floor} {
+        if {[pin_slack $inst] > $floor} {
             lappend selected $inst $master
         }
     }
@@ -38,7 +41,7 @@ foreach {from floor} {SL 150 L 150 SL 80 L 80 SL 40 L 40 SL 20 L 20} {
         set back {}
         foreach {inst original} $swapped {
             if {[$inst getMaster] eq $original} continue
-            if {($setup_short && [cell_slack $inst] < $margin) || ($hold_short && [cell_slack $inst hold] < 0)} {
+            if {($setup_short && [pin_slack $inst] < $margin) || ($hold_short && [pin_slack $inst hold] < 0)} {
                 lappend back $inst $original
             }
         }
