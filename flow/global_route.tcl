@@ -102,6 +102,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_overflow $congestion
+
+# Timing repair resizes and buffers after the slew repair, and in run full-7 it left 19 pins outside the SRAMs over the
+# 30% margin. One of them, on net10764 (a BUFx5 driving 12 loads over 114 um), read 237 ps here and 331 ps at
+# sign-off, where its wire extracted 25% more capacitance than the estimate. The slew repair runs once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_overflow $congestion
 check_placement -verbose
 
 # GATE TO DETAILED ROUTE
