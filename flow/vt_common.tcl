@@ -86,14 +86,15 @@ proc pin_slack {inst {kind setup}} {
     return $worst
 }
 
-# Cells that may change flavour and whose outputs lie below a slack limit. Reading pins, and not the timer's path
-# objects, matters: in run full-6 reading the points of paths from find_timing_paths crashed the session (signal 11 in
-# PathExpanded).
+# Cells that may change flavour and that have a pin below a slack limit. In run full-8 the Vt repair stopped at -0.9 ps
+# on a path whose cells were all SLVT but for the flop at its end, whose outputs had slack to spare. Reading pins, and
+# not the timer's path objects, matters: in run full-6 reading the points of paths from find_timing_paths crashed the
+# session (signal 11 in PathExpanded).
 proc cells_below {limit kind} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[twin $inst SL] eq "NULL"} continue
-        if {[cell_slack $inst $kind] < $limit} {
+        if {[pin_slack $inst $kind] < $limit} {
             lappend cells $inst
         }
     }
