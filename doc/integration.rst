@@ -3,7 +3,7 @@ Upupa-RVB integration notes
 
 Upupa-RVB is the range-view to bird's-eye-view scatter block of the lidar fusion SoC. It is a hard macro, ``upupa_rvb``, hardened flat on ASAP7 at 1.125 GHz (889 ps) with eight SRAM macros, and the SoC places two instances of it, one per sensor cluster. These notes give what the SoC team needs to place, connect, clock, reset, test and power it. The behaviour at the ports is specified in *Upupa-RVB interface*, and the budgets are derived in *Upupa-RVB specification*.
 
-Every figure here comes from run full-7, the closure run, unless it is marked otherwise. It was a fresh clone of commit 49c25ed through the leakage stage, and from the ECO stage on it ran from 176393d, whose ECO stage swaps cells to their Vt twins only. The release commit 41295cb adds only the run's views. That layout is not signed off. Its sign-off run, at 176393d, left port-register skew at SS, signal slew at SS, two routing violations and the LVS short that follows from them open (see `Open items`_). The tables below are regenerated from the run's build folder by one command.
+Every figure here comes from run full-9 unless it is marked otherwise. It was a fresh clone of commit c72f921, pulled to 9ae1ccb during detailed routing, so the Vt stages and everything after them ran at 9ae1ccb. Commit 20128f9 adds the run's views and sign-off figures, and ``signoff run`` at 20128f9 gave SIGNOFF PASS in both modes. The tables below are regenerated from the run's build folder by one command.
 
 The SRAM macros have timing and power views at the typical corner only. A figure that rests on them is marked as an estimate.
 
@@ -54,15 +54,15 @@ clk is the only clock, at 889 ps in functional operation and 10 ns in scan shift
 ====== =================== ============================ =======================
 Corner Port registers (ps) Mean over all registers (ps) Port-register skew (ps)
 ====== =================== ============================ =======================
-SS     272.6 to 347.5      319.1                        56.2 (open)
-TT     205.6 to 259.7      244.0                        41.8
-FF     167.2 to 209.1      202.4                        33.4
+SS     298.8 to 349.8      320.8                        29.0
+TT     224.2 to 261.6      245.2                        21.0
+FF     181.6 to 210.9      203.2                        16.3
 ====== =================== ============================ =======================
 
-The port-register range is from our clock report (``make check-clock``), which counts the 427 flops on ``rv_`` and ``bev_`` paths. The mean and the skew are from sign-off in functional mode, which counts 436 port registers. Sign-off's skew is the largest distance of a port register from the mean. It is within the bar of 44.45 ps at TT and FF but not at SS, where 44 of the 436 are over and the worst, ``u_scatter.u_occupancy.rows[3].bits_q[8]``, sees the clock at 375.3 ps. The macros' clock pins load the tree with the capacitance of their typical views, so these figures are estimates to that extent.
+The port-register range is from our clock report (``make check-clock``), and the mean and the skew are from sign-off in functional mode. Both count the same 436 port registers: the flops behind every input but clk and scan_en, the scan chain heads and the reset's first stage among them, and the flops ahead of every output but scan_out. Sign-off's skew is the largest distance of a port register from the mean, and it is within the bar of 44.45 ps at every corner. The macros' clock pins load the tree with the capacitance of their typical views, so these figures are estimates to that extent.
 
-* The port budgets count from the mean clock arrival. The neighbours' port registers must therefore see the clock at 319.1 ps at SS (244.0 ps at TT, 202.4 ps at FF) from the same source edge, within their own skew. This is the figure the SoC's clock tree must match.
-* The specification allows at most 350 ps at SS at the port registers. The latest of the clock report's 427 is at 347.5 ps (``u_egress.bev_tdata[104]``). Sign-off's list is not the same, and its latest port register is the one at 375.3 ps named above.
+* The port budgets count from the mean clock arrival. The neighbours' port registers must therefore see the clock at 320.8 ps at SS (245.2 ps at TT, 203.2 ps at FF) from the same source edge, within their own skew. This is the figure the SoC's clock tree must match.
+* The specification allows at most 350 ps at SS at the port registers. The latest is ``u_egress.bev_tdata[104]`` at 349.8 ps, 0.2 ps inside.
 * Clock-pin slew at the registers is 48.0 ps at TT in sign-off (47.9 ps in our clock report), within the specification's 60 ps.
 
 Port budgets
@@ -83,9 +83,9 @@ scan ports       shift 2 ns          8 ns
 
 The minimum external delay is 0 on every port. An input may therefore change from the mean clock arrival on, and an output changes no earlier than 8 ps after it, so a neighbour's register must need no more hold than that. Every port is registered inside, and no path runs combinationally from an input to an output.
 
-Sign-off timed the block in its SDC context with extracted parasitics and 5% OCV. Inside the block, setup leaves +3.8 ps at SS, and hold +14.6 ps at SS and +1.5 ps at FF. The tightest port is bev_tready, whose path to the enable of the egress port clock gate leaves +7.6 ps at SS. The tightest output is ``bev_tkeep[15]`` at +123.0 ps at SS. Input hold is tightest at ``scan_in[2]`` with +2.1 ps at FF, and output hold at the neighbours is met by +39.1 ps at FF (``bev_tdata[241]``). None of these port paths touches an SRAM.
+Sign-off timed the block in its SDC context with extracted parasitics and 5% OCV. Inside the block, setup leaves +3.2 ps at SS, and hold +12.1 ps at SS and +3.4 ps at FF. The tightest port is bev_tready, whose path to the enable of the egress port clock gate leaves +11.2 ps at SS. The tightest output is ``bev_tkeep[15]`` at +40.8 ps at SS. Input hold is tightest at ``scan_in[2]`` with +3.5 ps at FF, and output hold at the neighbours is met by +47.5 ps at FF (``bev_tdata[241]``). None of these port paths touches an SRAM.
 
-The view tables below give each port group's margin from the Liberty models. The models leave out the OCV derate. Against the mean arrival, the slow view's bev_tready constraint leaves 39.0 ps, where sign-off finds 7.6 ps with the derate. We read this from the figures and did not trace it in the tool. The SoC's timing of the block must apply its own derate to the block's arcs.
+The view tables below give each port group's margin from the Liberty models. The models leave out the OCV derate. Against the mean arrival, the slow view's bev_tready constraint leaves 42.9 ps, where sign-off finds 11.2 ps with the derate. We read this from the figures and did not trace it in the tool. The SoC's timing of the block must apply its own derate to the block's arcs.
 
 Reset
 -----
@@ -101,7 +101,7 @@ rst_n is synchronous and active low, on the west edge with a budget of 400 ps in
 Scan
 ----
 
-The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. They are stitched by placement, and after the clock tree each chain takes the flops of a clock leaf together. In run full-7 they hold 7,637 flip-flops.
+The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. They are stitched by placement, and after the clock tree each chain takes the flops of a clock leaf together. In run full-9 they hold 7,637 flip-flops.
 
 ===== ====== ===== ====== ===== ====== ===== ======
 Chain Length Chain Length Chain Length Chain Length
@@ -121,7 +121,7 @@ Power
 
 VDD and VSS are pins on M9 only, 16 straps each, 1.6 um wide, on a pitch of 21.6 um and running north to south from y = 2.151 to 90.189 um. VSS straps start at x = 5.36 um and VDD straps at x = 8.56 um. The SoC's supply must land on these straps.
 
-Inside, the grid has M1 and M2 rails, M5, M6 and M7 straps, macro grids on M4 and M5, and M8 and M9 straps. Static IR drop with ideal supplies at the M9 pins is 1.10% on VDD and 1.19% (8.33 mV) on VSS (estimate), with the workload's activity and each 256x128 macro counted at 2.0 mW and each 256x32 macro at 0.6 mW. Power on the workload at TT is 52.22 mW (estimate), of which the macros take 39.6 mW.
+Inside, the grid has M1 and M2 rails, M5, M6 and M7 straps, macro grids on M4 and M5, and M8 and M9 straps. Static IR drop with ideal supplies at the M9 pins is 1.10% on VDD and 1.19% (8.33 mV) on VSS (estimate), with the workload's activity and each 256x128 macro counted at 2.0 mW and each 256x32 macro at 0.6 mW. Power on the workload at TT is 52.03 mW (estimate), of which the macros take 39.6 mW.
 
 The specification allows 3% per rail and the drops of the SoC grid and the block add. We take the block's share as 1.2%, its measured worst (estimate), which leaves 1.8% (about 12.6 mV at 0.7 V) to the SoC grid down to the M9 pins. Our sign-off still holds the block to the whole 3%, since no split is set.
 
@@ -130,7 +130,7 @@ Hand-off views
 
 ``make views`` writes every view to ``build/views/`` from the final database. The LEF, the two Liberty models and the views' SDC are committed in ``views/``, and sign-off rebuilds them and compares them with the committed copies. The others are built only.
 
-The committed views are those of run full-7, and they are identical to the views in its build folder. The LEF and the views' SDC did not change from run full-6. Run full-7's sign-off ran while full-6's models were still committed, so its rebuilt check failed on both Liberty models. No rebuilt check against the full-7 copies is quoted here.
+The committed views are those of run full-9, and sign-off's rebuilt check at 20128f9 found them identical to the views that it rebuilt. The LEF and the views' SDC did not change from run full-7.
 
 ======================================== ========= ==================================================================
 View                                     Kept      Made by
@@ -150,7 +150,7 @@ A model written with both corners loaded took the slow clock-to-output at the fa
 View tables
 -----------
 
-The tables of this section were generated by ``scripts/view_table.py`` on the build folder of run full-7 (``python3 scripts/view_table.py BUILD``, where BUILD holds ``views/``, ``flow/6_final.def``, ``flow/libraries.tcl`` and ``checks/clock_report.txt``). They compare the LEF with the outline and the pin rule, and the Liberty models with the specification's port budgets at the load and input slew that the budgets assume and at the port-register insertion of the clock report. The script fails on any miss and on anything it cannot read.
+The tables of this section were generated by ``scripts/view_table.py`` on the build folder of run full-9 (``python3 scripts/view_table.py BUILD``, where BUILD holds ``views/``, ``flow/6_final.def``, ``flow/libraries.tcl`` and ``checks/clock_report.txt``). They compare the LEF with the outline and the pin rule, and the Liberty models with the specification's port budgets at the load and input slew that the budgets assume and at the port-register insertion of the clock report. The script fails on any miss and on anything it cannot read.
 
 The budgets assume 10 fF on every output (``set_load`` in the SDC) and a BUFx2_ASAP7_75t_R driving every input (``set_driving_cell``). Neither SDC gives clk an input transition, and the views SDC gives it no driving cell either. The script reads the models as follows.
 
@@ -189,62 +189,62 @@ M5    444         north, south
 M9                             VDD 16 shapes, VSS 16 shapes
 ===== =========== ============ ============================
 
-Port timing of the slow view (views/upupa_rvb_slow.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 272.6 to 347.5 ps (func_ss in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
+Port timing of the slow view (views/upupa_rvb_slow.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 298.8 to 349.8 ps (func_ss in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
 
-========== ==== ===== =============== ==== ========================== =========== ====== ====== ======= ======
-Group      Pins Mode  Check           Load Data slew                  Clock slew  Model  Needed Allowed Margin
-========== ==== ===== =============== ==== ========================== =========== ====== ====== ======= ======
-rv_tdata   128  func  setup                11.8 to 116.0, not indexed not indexed -97.9  249.6  502.0   252.4
-rv_tdata   128  func  hold                 11.8 to 116.0, not indexed not indexed 215.6  223.6  272.6   49.0
-rv_tkeep   16   func  setup                13.5 to 24.5, not indexed  not indexed -127.7 219.8  502.0   282.2
-rv_tkeep   16   func  hold                 13.5 to 24.5, not indexed  not indexed 189.0  197.0  272.6   75.6
-rv_tlast   1    func  setup                16.9 to 19.4, not indexed  not indexed 54.1   401.6  502.0   100.4
-rv_tlast   1    func  hold                 16.9 to 19.4, not indexed  not indexed 197.2  205.2  272.6   67.4
-rv_tready  1    func  clock-to-output 10.0                            not indexed 497.3  224.7  502.0   277.3
-rv_tuser   3    func  setup                18.6 to 36.2, not indexed  not indexed 80.2   427.7  502.0   74.3
-rv_tuser   3    func  hold                 18.6 to 36.2, not indexed  not indexed 196.5  204.5  272.6   68.1
-rv_tvalid  1    func  setup                14.8 to 16.5, not indexed  not indexed 107.7  455.2  502.0   46.8
-rv_tvalid  1    func  hold                 14.8 to 16.5, not indexed  not indexed 202.2  210.2  272.6   62.4
-bev_tdata  256  func  clock-to-output 10.0                            not indexed 658.7  386.1  462.0   75.9
-bev_tkeep  32   func  clock-to-output 10.0                            not indexed 657.7  385.1  462.0   76.9
-bev_tlast  1    func  clock-to-output 10.0                            not indexed 583.0  310.4  462.0   151.6
-bev_tready 1    func  setup                13.6 to 14.8, not indexed  not indexed 103.9  451.4  462.0   10.6
-bev_tready 1    func  hold                 13.6 to 14.8, not indexed  not indexed 151.4  159.4  272.6   113.2
-bev_tuser  3    func  clock-to-output 10.0                            not indexed 576.8  304.2  462.0   157.8
-bev_tvalid 1    func  clock-to-output 10.0                            not indexed 589.9  317.3  462.0   144.7
-rst_n      1    func  setup                13.9 to 15.2, not indexed  not indexed 6.7    354.2  462.0   107.8
-rst_n      1    func  hold                 13.9 to 15.2, not indexed  not indexed 98.8   106.8  272.6   165.8
-scan_in    8    shift setup                11.3 to 12.1, not indexed  not indexed -91.6  255.9  7973.0  7717.1
-scan_in    8    shift hold                 11.3 to 12.1, not indexed  not indexed 227.6  235.6  272.6   37.0
-========== ==== ===== =============== ==== ========================== =========== ====== ====== ======= ======
+========== ==== ===== =============== ==== ========================= =========== ====== ====== ======= ======
+Group      Pins Mode  Check           Load Data slew                 Clock slew  Model  Needed Allowed Margin
+========== ==== ===== =============== ==== ========================= =========== ====== ====== ======= ======
+rv_tdata   128  func  setup                11.9 to 64.4, not indexed not indexed -84.2  265.6  502.0   236.4
+rv_tdata   128  func  hold                 11.9 to 64.4, not indexed not indexed 195.6  203.6  298.8   95.2
+rv_tkeep   16   func  setup                13.6 to 23.9, not indexed not indexed -108.8 241.0  502.0   261.0
+rv_tkeep   16   func  hold                 13.6 to 23.9, not indexed not indexed 183.7  191.7  298.8   107.1
+rv_tlast   1    func  setup                16.7 to 19.2, not indexed not indexed 55.6   405.4  502.0   96.6
+rv_tlast   1    func  hold                 16.7 to 19.2, not indexed not indexed 169.6  177.6  298.8   121.2
+rv_tready  1    func  clock-to-output 10.0                           not indexed 585.1  286.3  502.0   215.7
+rv_tuser   3    func  setup                19.3 to 35.0, not indexed not indexed 74.7   424.5  502.0   77.5
+rv_tuser   3    func  hold                 19.3 to 35.0, not indexed not indexed 170.6  178.6  298.8   120.2
+rv_tvalid  1    func  setup                12.5 to 13.2, not indexed not indexed 128.4  478.2  502.0   23.8
+rv_tvalid  1    func  hold                 12.5 to 13.2, not indexed not indexed 173.9  181.9  298.8   116.9
+bev_tdata  256  func  clock-to-output 10.0                           not indexed 747.8  449.0  462.0   13.0
+bev_tkeep  32   func  clock-to-output 10.0                           not indexed 743.4  444.6  462.0   17.4
+bev_tlast  1    func  clock-to-output 10.0                           not indexed 680.6  381.8  462.0   80.2
+bev_tready 1    func  setup                13.4 to 14.6, not indexed not indexed 98.3   448.1  462.0   13.9
+bev_tready 1    func  hold                 13.4 to 14.6, not indexed not indexed 178.3  186.3  298.8   112.5
+bev_tuser  3    func  clock-to-output 10.0                           not indexed 665.6  366.8  462.0   95.2
+bev_tvalid 1    func  clock-to-output 10.0                           not indexed 707.2  408.4  462.0   53.6
+rst_n      1    func  setup                13.7 to 15.0, not indexed not indexed 47.9   397.7  462.0   64.3
+rst_n      1    func  hold                 13.7 to 15.0, not indexed not indexed 113.7  121.7  298.8   177.1
+scan_in    8    shift setup                11.2 to 12.1, not indexed not indexed -98.7  251.1  7973.0  7721.9
+scan_in    8    shift hold                 11.2 to 12.1, not indexed not indexed 227.0  235.0  298.8   63.8
+========== ==== ===== =============== ==== ========================= =========== ====== ====== ======= ======
 
-Port timing of the fast view (views/upupa_rvb_fast.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 167.2 to 209.1 ps (func_ff in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
+Port timing of the fast view (views/upupa_rvb_fast.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 181.6 to 210.9 ps (func_ff in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
 
 ========== ==== ===== =============== ==== ======================== =========== ====== ====== ======= ======
 Group      Pins Mode  Check           Load Data slew                Clock slew  Model  Needed Allowed Margin
 ========== ==== ===== =============== ==== ======================== =========== ====== ====== ======= ======
-rv_tdata   128  func  setup                5.5 to 49.5, not indexed not indexed -91.5  117.6  502.0   384.4
-rv_tdata   128  func  hold                 5.5 to 49.5, not indexed not indexed 150.2  158.2  167.2   9.0
-rv_tkeep   16   func  setup                6.4 to 11.0, not indexed not indexed -105.0 104.1  502.0   397.9
-rv_tkeep   16   func  hold                 6.4 to 11.0, not indexed not indexed 142.4  150.4  167.2   16.8
-rv_tlast   1    func  setup                8.1 to 8.9, not indexed  not indexed -12.1  197.0  502.0   305.0
-rv_tlast   1    func  hold                 8.1 to 8.9, not indexed  not indexed 145.5  153.5  167.2   13.7
-rv_tready  1    func  clock-to-output 10.0                          not indexed 291.0  123.8  502.0   378.2
-rv_tuser   3    func  setup                9.0 to 15.9, not indexed not indexed 0.7    209.8  502.0   292.2
-rv_tuser   3    func  hold                 9.0 to 15.9, not indexed not indexed 144.4  152.4  167.2   14.8
-rv_tvalid  1    func  setup                7.0 to 7.7, not indexed  not indexed 28.5   237.6  502.0   264.4
-rv_tvalid  1    func  hold                 7.0 to 7.7, not indexed  not indexed 145.7  153.7  167.2   13.5
-bev_tdata  256  func  clock-to-output 10.0                          not indexed 368.7  201.5  462.0   260.5
-bev_tkeep  32   func  clock-to-output 10.0                          not indexed 367.3  200.1  462.0   261.9
-bev_tlast  1    func  clock-to-output 10.0                          not indexed 337.3  170.1  462.0   291.9
-bev_tready 1    func  setup                6.6 to 7.1, not indexed  not indexed 35.9   245.0  462.0   217.0
-bev_tready 1    func  hold                 6.6 to 7.1, not indexed  not indexed 110.8  118.8  167.2   48.4
-bev_tuser  3    func  clock-to-output 10.0                          not indexed 340.4  173.2  462.0   288.8
-bev_tvalid 1    func  clock-to-output 10.0                          not indexed 344.9  177.7  462.0   284.3
-rst_n      1    func  setup                6.6 to 7.1, not indexed  not indexed -2.0   207.1  462.0   254.9
-rst_n      1    func  hold                 6.6 to 7.1, not indexed  not indexed 63.8   71.8   167.2   95.4
-scan_in    8    shift setup                5.3 to 5.8, not indexed  not indexed -93.8  115.3  7973.0  7857.7
-scan_in    8    shift hold                 5.3 to 5.8, not indexed  not indexed 155.5  163.5  167.2   3.7
+rv_tdata   128  func  setup                5.6 to 27.7, not indexed not indexed -89.6  121.3  502.0   380.7
+rv_tdata   128  func  hold                 5.6 to 27.7, not indexed not indexed 145.2  153.2  181.6   28.4
+rv_tkeep   16   func  setup                6.4 to 10.8, not indexed not indexed -100.2 110.7  502.0   391.3
+rv_tkeep   16   func  hold                 6.4 to 10.8, not indexed not indexed 142.3  150.3  181.6   31.3
+rv_tlast   1    func  setup                8.0 to 8.8, not indexed  not indexed -15.0  195.9  502.0   306.1
+rv_tlast   1    func  hold                 8.0 to 8.8, not indexed  not indexed 136.3  144.3  181.6   37.3
+rv_tready  1    func  clock-to-output 10.0                          not indexed 323.1  141.5  502.0   360.5
+rv_tuser   3    func  setup                9.3 to 15.4, not indexed not indexed -5.1   205.8  502.0   296.2
+rv_tuser   3    func  hold                 9.3 to 15.4, not indexed not indexed 135.7  143.7  181.6   37.9
+rv_tvalid  1    func  setup                5.9 to 6.3, not indexed  not indexed 34.1   245.0  502.0   257.0
+rv_tvalid  1    func  hold                 5.9 to 6.3, not indexed  not indexed 135.5  143.5  181.6   38.1
+bev_tdata  256  func  clock-to-output 10.0                          not indexed 396.9  215.3  462.0   246.7
+bev_tkeep  32   func  clock-to-output 10.0                          not indexed 394.1  212.5  462.0   249.5
+bev_tlast  1    func  clock-to-output 10.0                          not indexed 370.8  189.2  462.0   272.8
+bev_tready 1    func  setup                6.5 to 7.0, not indexed  not indexed 36.5   247.4  462.0   214.6
+bev_tready 1    func  hold                 6.5 to 7.0, not indexed  not indexed 123.5  131.5  181.6   50.1
+bev_tuser  3    func  clock-to-output 10.0                          not indexed 362.9  181.3  462.0   280.7
+bev_tvalid 1    func  clock-to-output 10.0                          not indexed 385.4  203.8  462.0   258.2
+rst_n      1    func  setup                6.5 to 7.1, not indexed  not indexed 0.6    211.5  462.0   250.5
+rst_n      1    func  hold                 6.5 to 7.1, not indexed  not indexed 83.1   91.1   181.6   90.5
+scan_in    8    shift setup                5.3 to 5.8, not indexed  not indexed -86.1  124.8  7973.0  7848.2
+scan_in    8    shift hold                 5.3 to 5.8, not indexed  not indexed 156.7  164.7  181.6   16.9
 ========== ==== ===== =============== ==== ======================== =========== ====== ====== ======= ======
 
 Clock insertion (ps): port registers and all sinks from checks/clock_report.txt (midway between early and late), and the views' clock tree paths on the rising edge.
@@ -252,8 +252,8 @@ Clock insertion (ps): port registers and all sinks from checks/clock_report.txt 
 ======= =========== ========== =========== ========== ======== ========
 Scene   Ports first Ports last Sinks first Sinks last View min View max
 ======= =========== ========== =========== ========== ======== ========
-func_ss 272.6       347.5      259.7       508.9      236.1    504.1
-func_ff 167.2       209.1      158.8       303.0      154.0    311.1
+func_ss 298.8       349.8      264.3       504.1      244.9    498.9
+func_ff 181.6       210.9      165.7       305.4      161.0    312.2
 ======= =========== ========== =========== ========== ======== ========
 
 Clock-to-output against load, for the SoC's egress and rv_tready loads (not a check). Margin is the budget's margin at the table's largest load, and Holds to is the largest load at which the group still meets the budget (fF, ps).
@@ -261,18 +261,18 @@ Clock-to-output against load, for the SoC's egress and rv_tready loads (not a ch
 ==== ========== ============ ====== ===========
 View Group      Largest load Margin Holds to
 ==== ========== ============ ====== ===========
-slow rv_tready  92.2         68.7   beyond 92.2
-slow bev_tdata  92.2         -133.0 39.9
-slow bev_tkeep  92.2         -123.9 43.4
-slow bev_tlast  92.2         -56.8  69.8
-slow bev_tuser  92.2         -51.0  72.1
-slow bev_tvalid 92.2         -64.1  66.9
-fast rv_tready  92.2         283.5  beyond 92.2
-fast bev_tdata  92.2         166.9  beyond 92.2
-fast bev_tkeep  92.2         167.6  beyond 92.2
-fast bev_tlast  92.2         197.2  beyond 92.2
-fast bev_tuser  92.2         198.3  beyond 92.2
-fast bev_tvalid 92.2         193.0  beyond 92.2
+slow rv_tready  92.2         -47.4  77.4
+slow bev_tdata  92.2         -250.1 14.0
+slow bev_tkeep  92.2         -238.3 17.1
+slow bev_tlast  92.2         -182.9 35.0
+slow bev_tuser  92.2         -167.9 39.7
+slow bev_tvalid 92.2         -209.5 26.7
+fast rv_tready  92.2         252.1  beyond 92.2
+fast bev_tdata  92.2         138.2  beyond 92.2
+fast bev_tkeep  92.2         141.1  beyond 92.2
+fast bev_tlast  92.2         164.3  beyond 92.2
+fast bev_tuser  92.2         172.8  beyond 92.2
+fast bev_tvalid 92.2         151.0  beyond 92.2
 ==== ========== ============ ====== ===========
 
 Its verdict lines:
@@ -284,45 +284,37 @@ Its verdict lines:
     PASS pin layers: signal pins on M4, M5 (M7 at most), supply pins on M9
     PASS pin sides: 150 north, 294 south, 0 east, 19 west, each as the floorplan rule puts it
     PASS slow view and LEF carry the same 465 pins
-    PASS slow view: clock-to-output of 6 port groups within budget, least margin 75.9 ps at bev_tdata (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS slow view: hold of 8 port groups within budget, least margin 37.0 ps at scan_in (data slew 11.3 to 116.0 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS slow view: setup of 8 port groups within budget, least margin 10.6 ps at bev_tready (data slew 11.3 to 116.0 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: clock-to-output of 6 port groups within budget, least margin 13.0 ps at bev_tdata (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: hold of 8 port groups within budget, least margin 63.8 ps at scan_in (data slew 11.2 to 64.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: setup of 8 port groups within budget, least margin 13.9 ps at bev_tready (data slew 11.2 to 64.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     PASS fast view and LEF carry the same 465 pins
-    PASS fast view: clock-to-output of 6 port groups within budget, least margin 260.5 ps at bev_tdata (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS fast view: hold of 8 port groups within budget, least margin 3.7 ps at scan_in (data slew 5.3 to 49.5 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS fast view: setup of 8 port groups within budget, least margin 217.0 ps at bev_tready (data slew 5.3 to 49.5 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: clock-to-output of 6 port groups within budget, least margin 246.7 ps at bev_tdata (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: hold of 8 port groups within budget, least margin 16.9 ps at scan_in (data slew 5.3 to 27.7 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: setup of 8 port groups within budget, least margin 214.6 ps at bev_tready (data slew 5.3 to 27.7 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     VIEWS PASS
 
-What the tables show in run full-7:
+What the tables show in run full-9:
 
 * The outline, the pin sides and the pin layers match the specification's floorplan, and both models carry the LEF's 465 pins.
-* At the budget's 10 fF every output meets its budget in both views, so the script passes on run full-7. The tightest is bev_tdata, with 75.9 ps in the slow view, then bev_tkeep with 76.9 ps.
-* bev_tready is the tightest input, with 10.6 ps at the latest port-register insertion in the slow view, and +7.6 ps in sign-off with the OCV derate.
-* Hold at the inputs leaves at least 3.7 ps in the fast view (scan_in, then rv_tdata with 9.0 ps). Sign-off finds +2.1 ps at ``scan_in[2]`` at FF with the derate.
-* The data slews that a BUFx2_ASAP7_75t_R gives at the pins are 11.3 to 116.0 ps at SS and 5.3 to 49.5 ps at FF. The highest are on the rv_tdata pins that carry the most capacitance inside the block. In the slow model 47 of them are over 4 fF, up to 15.7 fF on ``rv_tdata[2]``. The model's constraints already include these slews.
+* At the budget's 10 fF every output meets its budget in both views, so the script passes on run full-9. The tightest is bev_tdata, with 13.0 ps in the slow view, then bev_tkeep with 17.4 ps. In run full-7 they had 75.9 and 76.9 ps. The leakage recovery took ``u_egress`` from 61.1% to 98.8% RVT in run full-9, which we take to be the cause; the egress cells were not inspected one by one.
+* bev_tready is the tightest input, with 13.9 ps at the latest port-register insertion in the slow view, and +11.2 ps in sign-off with the OCV derate.
+* Hold at the inputs leaves at least 16.9 ps in the fast view (scan_in, then rv_tdata with 28.4 ps). Sign-off finds +3.5 ps at ``scan_in[2]`` at FF with the derate.
+* The data slews that a BUFx2_ASAP7_75t_R gives at the pins are 11.2 to 64.4 ps at SS and 5.3 to 27.7 ps at FF. The model's constraints already include these slews.
 
 .. note::
 
-   The SoC must keep the egress load well below the table's largest. At the table's largest load of 92.16 fF, every ``bev_`` output group would exceed the egress budget in the slow view, bev_tdata by 133.0 ps. By the slow table bev_tdata meets it up to 39.9 fF and bev_tkeep up to 43.4 fF, and bev_tvalid, bev_tlast and bev_tuser up to 66.9, 69.8 and 72.1 fF. rv_tready meets its budget over the whole table, as does every group in the fast view.
+   The SoC must keep the egress load close to the budget's 10 fF. In the slow view bev_tdata meets its budget up to 14.0 fF only, bev_tkeep up to 17.1 fF, and bev_tvalid, bev_tlast and bev_tuser up to 26.7, 35.0 and 39.7 fF. At the table's largest load of 92.16 fF bev_tdata would miss by 250.1 ps. rv_tready meets its budget up to 77.4 fF, and every group in the fast view over the whole table.
 
 Open items
 ----------
 
-Run full-7's sign-off ended with the following items open, so the layout is not signed off.
-
-* Port-register skew at SS is 56.2 ps against sign-off's bar of 44.45 ps. 44 of sign-off's 436 port registers are over, and the worst is ``u_scatter.u_occupancy.rows[3].bits_q[8]`` at 375.3 ps against a mean of 319.1 ps. TT (41.8 ps) and FF (33.4 ps) pass.
-* Signal slew at SS is over sign-off's 0.32 ns limit at 3 pins, the worst 0.331 ns at ``_90788_/B1``. No pin is over at TT or FF.
-* Detailed routing left two violations at x = 146.5 um, a short on M2 between ``_47112_`` and ``_47147_`` and an M3 spacing violation between ``_47479_`` and VSS.
-* LVS finds the short between ``_47112_`` and ``_47147_`` that follows from the M2 violation.
-
-The same run's rebuilt check failed as well, because it compared full-6's committed models (see `Hand-off views`_).
+None in sign-off. The margins that are small enough to watch are the latest port register's insertion (349.8 ps against 350 ps at SS), the worst signal slew (0.3198 ns against 0.32 ns at SS) and the egress load above.
 
 Not checked
 -----------
 
 * No parent-level placement, routing or DRC of the block was made, in either orientation. Sign-off's DRC deck ran on 72 of the die's 360 windows, on the unmirrored GDS, with the SRAMs as black boxes.
 * Whether the SoC's M9 straps can land on our supply pins without a violation against the LEF's M9 obstruction, which covers the whole block.
-* The specification's insertion limit at sign-off's 436 port registers. Our clock report checks it at its own 427 only.
 * The neighbours' own insertion, pin places and loads. The budgets hold only if the neighbours match the mean arrival above.
 * Shift-mode timing from the views, and output hold at the neighbours from the views. Sign-off covered both in the block's own SDC context.
 * Static IR drop with the SoC's grid in place of ideal supplies at the M9 pins, and electromigration.

@@ -2,11 +2,11 @@
 
 Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lidar fusion SoC. It takes a work unit of 512 range-view pixels (16 signed INT8 channels each) and up to 512 lidar points on a 128-bit AXI4-Stream, quantizes each point into a cell of a 32 x 32 BEV tile, merges the point's pixel feature into that cell with a channel-wise signed max, and sends each point's cell feature, the whole tile and a status beat on a 256-bit AXI4-Stream. Two scatter lanes with merge windows feed four BEV SRAM banks. The block is hardened flat on ASAP7 at 1.125 GHz (889 ps) with eight SRAM macros, as a 4:1 strip between the two backbones.
 
-![Routed layout, run full-7](doc/images/routed.png)
+![Routed layout, run full-9](doc/images/routed.png)
 
-*Routed layout of run full-7 (release 1.0), drawn by `flow/picture.py` from `make route`: SRAM macros (blue) with their pin channels (hatched) at both ends of the strip, standard cells (grey) in the centre, pins in red (ingress on the north edge, egress on the south edge, clock, reset and scan on the west edge).*
+*Routed layout of run full-9, drawn by `flow/picture.py` from `make route`: SRAM macros (blue) with their pin channels (hatched) at both ends of the strip, standard cells (grey) in the centre, pins in red (ingress on the north edge, egress on the south edge, clock, reset and scan on the west edge).*
 
-**Status: not signed off. Release 1.0 is commit 41295cb**, the layout of run full-7, released with four sign-off items open. Run full-7 is `make signoff RECORD=1` from a fresh clone with an empty build folder: at 49c25ed through the Vt stages, and from the ECO stage on at 176393d (the stages before it kept their content stamps). 41295cb adds only that run's views. In the same build folder, `make signoff` at 41295cb rebuilt nothing and gave **SIGNOFF OPEN**, and `signoff run --release` failed on the open items and on `runs/signoff.csv`, which at 41295cb still held run full-6's figures and was renewed by that run (`runs/release.rst`). Setup (+3.8 ps at SS) and hold (+1.5 ps at FF) are met, clock-pin slew passes (48.0 ps at TT), and DRC, IR drop and the project's own checks pass. Open: two routing violations at x = 146.5 um and the LVS short that they make, port skew at SS (56.2 ps, bar 44.45 ps), and 3 pins over the slew limit at SS.
+**Status: SIGNOFF PASS at commit 20128f9, the layout of run full-9.** Run full-9 is `make signoff RECORD=1` from a fresh clone of c72f921 with an empty build folder, pulled to 9ae1ccb during detailed routing, so that the Vt stages and everything after them ran at 9ae1ccb. Commit 20128f9 adds that run's views and sign-off figures; from 9ae1ccb it differs only in those and in `signoff/pending`, whose rows were removed, so its flow files are those of the run. In the same build folder `make signoff` at 20128f9 rebuilt nothing and gave **SIGNOFF PASS** in both modes, with every project check passing (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
 
 ## RTL freeze
 
@@ -14,27 +14,27 @@ The RTL is frozen at commit e5d78b5 (`WINDOW_DEPTH` 6, 53,515 cells at synthesis
 
 ## Targets and results
 
-Figures from run full-7; sign-off figures from its `signoff run` at 41295cb (`runs/signoff.csv`), which matched the run at 176393d item for item apart from the views.
+Figures from run full-9; sign-off figures from `signoff run` at 20128f9 (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +3.8 ps (`u_scatter.u_crossbar.returns[0].data_q[80]` to a window entry); -66.1 ps before the Vt repair, +10.2 ps at global route; the flow's own final report reads the same +3.8 ps | `signoff`, run full-7 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +14.6 ps (SS), +1.5 ps (FF) | `signoff`, run full-7 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +3.2 ps (`u_scatter.u_crossbar.returns[1].data_q[90]` to a window entry); -64.3 ps before the Vt repair, +6.0 ps at global route; the flow's own final report reads the same +3.2 ps | `signoff`, run full-9 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.1 ps (SS), +3.4 ps (FF) | `signoff`, run full-9 |
 | Unit throughput, sustained workload | at most 2,000 cycles | 1,561 cycles | bench `test=workload` |
-| Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,228 placed, taps and fill aside | `signoff`, run full-7 |
-| Outline | die at most 32,596 um2, about 4:1, 53% starting utilization | die 352.998 x 92.340 um (32,595.8 um2), core 3.96:1, 53.0% at floorplan, 58.0% at the end | `make check-utilization`, run full-7 |
-| Routing | no overflow, no violation | 0 overflow at global route; 2 violations after detailed routing (open) | `signoff`, run full-7 |
-| Clock insertion delay at the port registers | at most 350 ps at SS | 272.6 to 347.5 ps at the project's 427 port registers; mean register arrival 319.1 ps | `make check-clock`, `signoff`, run full-7 |
-| Port skew | sign-off bar 44.45 ps | 56.2 ps at SS (open), 41.8 ps at TT, 33.4 ps at FF | `signoff`, run full-7 |
-| Clock-pin slew | at most 60 ps at TT (sign-off bar) | 48.0 ps, 0 of 7,637 pins over | `signoff`, run full-7 |
-| Signal slew | at most 0.32 ns | 3 pins over at SS (worst 0.331 ns, open), none at TT or FF | `signoff`, run full-7 |
-| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 2.7%, LVT 45.4%, RVT 51.9% | `make check-vt`, run full-7 |
-| TT leakage before and after recovery | recorded | cells 182.75 uW on the timing-clean database, 72.96 uW after recovery (-60.1%); macros 1,031.2 uW (estimate) | `doc/vt_leakage.rst`, run full-7 |
-| Power on the workload at TT | recorded | 52.22 mW (estimate: SRAM views are typical only) | `signoff`, run full-7 |
-| Static IR drop | within 3% per rail | 1.10% VDD, 1.19% VSS (estimate) | `signoff`, run full-7 |
-| DRC and LVS | clean | DRC clean; LVS one short, from the routing violation (open) | `signoff`, run full-7 |
+| Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,242 placed, taps and fill aside | `signoff`, run full-9 |
+| Outline | die at most 32,596 um2, about 4:1, 53% starting utilization | die 352.998 x 92.340 um (32,595.8 um2), core 3.96:1, 53.0% at floorplan, 58.0% at the end | `make check-utilization`, run full-9 |
+| Routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing | `signoff`, run full-9 |
+| Clock insertion delay at the port registers | at most 350 ps at SS | 298.8 to 349.8 ps at sign-off's 436 port registers; mean register arrival 320.8 ps | `make check-clock`, `signoff`, run full-9 |
+| Port skew | sign-off bar 44.45 ps | 29.0 ps at SS, 21.0 ps at TT, 16.3 ps at FF | `signoff`, run full-9 |
+| Clock-pin slew | at most 60 ps at TT (sign-off bar) | 53.1 ps, 0 of 7,637 pins over | `signoff`, run full-9 |
+| Signal slew | at most 0.32 ns | 0 pins over (worst 0.3198 ns at SS) | `signoff`, run full-9 |
+| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 3.2%, LVT 19.8%, RVT 77.1% | `make check-vt`, run full-9 |
+| TT leakage before and after recovery | recorded | cells 177.86 uW on the timing-clean database, 50.91 uW after recovery (-71.4%); macros 1,031.2 uW (estimate) | `doc/vt_leakage.rst`, run full-9 |
+| Power on the workload at TT | recorded | 52.03 mW (estimate: SRAM views are typical only) | `signoff`, run full-9 |
+| Static IR drop | within 3% per rail | 1.10% VDD, 1.19% VSS (estimate) | `signoff`, run full-9 |
+| DRC and LVS | clean | clean | `signoff`, run full-9 |
 
-The run table and records are in `runs/` (`runs/closure.rst` for this run). The specification is in `doc/specification.rst`, the port-level behaviour in `doc/interface.rst`, the integration notes for the SoC team in `doc/integration.rst`, the Vt mix and leakage in `doc/vt_leakage.rst`, the review findings in `doc/design_review.rst` and the protocol models in `doc/merge_model.rst`.
+The run table and records are in `runs/` (`runs/closure_2.rst` for this run). The specification is in `doc/specification.rst`, the port-level behaviour in `doc/interface.rst`, the integration notes for the SoC team in `doc/integration.rst`, the Vt mix and leakage in `doc/vt_leakage.rst`, the review findings in `doc/design_review.rst` and the protocol models in `doc/merge_model.rst`.
 
 ## What is closed and what is open
 
@@ -44,17 +44,16 @@ Closed:
 * Murphi models of the merge-window protocol (`make model`), with ten seeded faults that each fail.
 * Python reference model and case generator, and the self-checking testbench of twelve runs; all pass on the RTL, with every RTL assertion live in `make bench-assert`, and on the synthesized and the final netlist (`signoff` gatesim).
 * Full RTL of every unit, frozen at e5d78b5; lines 100% and branches 99.6% covered, mutants 28 of 30 and 20 of 20.
-* Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9, scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves and delay buffers taken off the port registers' paths, global and detailed routing, Vt repair and leakage recovery on the routed database, the ECO stage, final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
-* From `signoff` in run full-7: slack in both modes at every corner, clock-pin slew, parasitics, DRC, IR drop, power, sdc, rebuilt, equivalence and RTL match, structure, crossings, placement, macros, grid, corners, constraints and exceptions, gate-level simulation, coverage, mutants, faults and goals.
-* The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (insertion at most 347.5 ps at the port registers, clock-pin slew 47.9 ps at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
+* Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage, final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
+* Sign-off: `signoff run` at 20128f9 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
+* The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (latest port register 349.8 ps, port registers within 5% of the period of the mean, clock-pin slew at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
 
-Open (each in `signoff/pending`):
+Open and weak points:
 
-* Routing: two violations under the M5 VDD strap at x = 146.5 um (the spot of runs full-2 and full-3), and the LVS short that one of them makes. Routing those three nets again in the ECO stage cleared both but left the clock trunk's first net open, so that reroute is off.
-* Port skew 56.2 ps at SS against sign-off's 44.45 ps: the repeaters at long register leaves add their delay to occupancy-row registers that sign-off counts among its 436 port registers, while the flow's own list of 427 leaves them out.
-* Signal slew: 3 pins just over 0.32 ns at SS on long nets that need a repeater; the ECO stage's new cells are off.
-* Leakage recovery kept only the SLVT-to-LVT rounds in run full-7; every LVT-to-RVT round was undone (`doc/vt_leakage.rst`).
-* Leaving the port registers' leaves as built (run full-7) gave 338.1 ps at global route where one repeater there gave 322.4 ps (trial leaf-g); the flow keeps the worse rule.
+* The latest port register (`u_egress.bev_tdata[104]`) is 0.2 ps inside the specification's 350 ps at SS. It sits below a repeater that the leaf splitting puts on its egress leaf. Leaving port leaves as built took it to 321.3 ps at global route (trial cts-2), but run full-10 with that change stopped 1.1 ps short of setup at a clock gate's enable, which the Vt stages cannot reach, so the flow keeps run full-9's rule.
+* The worst signal slew is 0.3198 ns against 0.32 ns, and setup +3.2 ps, so a small change of the layout can break either. The ECO stage adds no cells by default (`ECO_REROUTE=1`, whose reroute opened the clock trunk on run full-7's database, not investigated further).
+* After leakage recovery the slow view's egress outputs meet their budget only up to 14.0 fF (bev_tdata) against the budget's 10 fF; in run full-7 it was 39.9 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
+* Runs full-8 and full-9 were pulled to a later commit during detailed routing; full-10, the only run of this pass with no change during it, is not the run of record (`runs/closure_2.rst`).
 * The lock's cells figure (100,000) is twice the requirement's estimate, its quantizer corner -65,536 cannot occur with 16-bit operands, and it gives the stream ports no shift-mode budget; these are listed, not changed.
 
 ## Building and testing
