@@ -4,8 +4,8 @@ Second closure pass: port registers, the strap pair and the RVT rounds
 Run ``full-7`` (release 1.0) left four sign-off items open: port skew at SS, two routing violations at x = 146.5 um
 with the LVS short of one of them, and three pins over the slew limit at SS. Its leakage recovery also undid every
 LVT-to-RVT round. This pass read the cause of each from ``full-7``'s own databases and reports, tried each fix on
-those databases (trials ``cts-1``, ``pdn-1`` and ``vt-4``), and ran the result from a fresh clone (``full-8``). The
-RTL is that of the freeze (e5d78b5).
+those databases (trials ``cts-1``, ``pdn-1`` and ``vt-4``), and ran the result from fresh clones (``full-8`` to
+``full-10``). Run ``full-9`` signs off and is the run of record. The RTL is that of the freeze (e5d78b5).
 
 Port skew
 ---------
@@ -71,10 +71,11 @@ sites, so cell pins line up with the track in three phases; at this pair 10 of t
 it, against 0 to 3 at the neighbouring pairs, and both of ``full-7``'s last violations start from such pins
 (``_92878_/A2`` and ``_92993_/A``, both in the write-data multiplexers).
 
-The fix (3179199) moves the M5 pair so that both centres sit on M3 tracks (offset 0.297 um, spacing 0.096 um). Trial
-``pdn-1`` ran pdngen with it and then the flow to global route: both nets connected, no grid warning, the VSS pads at
-146.412 to 146.502 um, three clean M3 tracks under each pair. Placement came out as in ``full-7`` to the last cell,
-since the placer does not see M5. Global route read +10.4 ps of setup and +27.2 / +7.9 ps of hold (``full-7``: +10.2,
+The fix (3179199) moves the M5 pair so that both centres sit on M3 tracks (offset 0.297 um, spacing 0.096 um). A pdngen
+session with it on ``full-7``'s pin database connected both nets with no grid warning and put the VSS pads at 146.412
+to 146.502 um, which leaves three clean M3 tracks under each pair. The placer does not see M5, and the tree stage of
+``full-8``, on the new grid, later matched trial ``cts-1`` on ``full-7``'s placement to the last digit. Trial ``pdn-1``
+ran the flow with the new grid to global route, which read +10.4 ps of setup and +27.2 / +7.9 ps of hold (``full-7``: +10.2,
 +26.7 / +7.9), no overflow, 543 full gcells against 656.
 
 Leakage recovery: the RVT rounds
