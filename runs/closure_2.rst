@@ -259,9 +259,11 @@ Not done or not checked
 * Runs ``full-8`` and ``full-9`` were pulled to a later commit while they ran, so their Vt stages ran at another commit
   than their placement. ``full-10`` was the only run of this pass without a change during the run, and it is not the
   run of record. Between c72f921 and 9ae1ccb only ``flow/vt_common.tcl`` changed, which no stage before the Vt repair
-  reads, and ``make signoff`` at 20128f9 rebuilt nothing in ``full-9``'s folder. A fresh clone of 20128f9 run from an
-  empty folder was not made; the stages repeated earlier runs to the last digit each time they were given the same
-  inputs (``full-8`` against ``cts-1``, ``full-9`` against ``full-8``), which is the ground for expecting the same layout.
+  reads, and ``make signoff`` at 20128f9 rebuilt nothing in ``full-9``'s folder. Run ``full-11``, a fresh clone of
+  9a8a3f3 (the flow files of 20128f9) with an empty folder and no change during the run, ``make signoff``, reproduced
+  ``full-9`` through GDS: its LEF, both Liberty models and the views SDC are byte for byte the committed ones, and its
+  final stage report, global route and tree reports match. Its sign-off run had only started when the session ended,
+  so no sign-off result of ``full-11`` exists.
 * The ECO reroute that opened the clock trunk in ``full-7`` (trial ``eco-5``) was not investigated further; the trunk
   does not pass the strap pair at x = 146.4 um (it runs at y = 47 to 50 um), so the two were separate problems.
 * The variant of the recovery that also takes back flops on a failing flop's clock leaf was stopped before it ended.

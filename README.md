@@ -53,7 +53,7 @@ Open and weak points:
 * The latest port register (`u_egress.bev_tdata[104]`) is 0.2 ps inside the specification's 350 ps at SS. It sits below a repeater that the leaf splitting puts on its egress leaf. Leaving port leaves as built took it to 321.3 ps at global route (trial cts-2), but run full-10 with that change stopped 1.1 ps short of setup at a clock gate's enable, which the Vt stages cannot reach, so the flow keeps run full-9's rule.
 * The worst signal slew is 0.3198 ns against 0.32 ns, and setup +3.2 ps, so a small change of the layout can break either. The ECO stage adds no cells by default (`ECO_REROUTE=1`, whose reroute opened the clock trunk on run full-7's database, not investigated further).
 * After leakage recovery the slow view's egress outputs meet their budget only up to 14.0 fF (bev_tdata) against the budget's 10 fF; in run full-7 it was 39.9 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
-* Runs full-8 and full-9 were pulled to a later commit during detailed routing; full-10, the only run of this pass with no change during it, is not the run of record (`runs/closure_2.rst`).
+* Runs full-8 and full-9 were pulled to a later commit during detailed routing. Run full-11, a fresh clone of 9a8a3f3 with no change during it, reproduced full-9's views byte for byte through GDS, but its own sign-off run did not finish (`runs/closure_2.rst`).
 * The lock's cells figure (100,000) is twice the requirement's estimate, its quantizer corner -65,536 cannot occur with 16-bit operands, and it gives the stream ports no shift-mode budget; these are listed, not changed.
 
 ## Building and testing
