@@ -318,7 +318,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         if {!$sinks} continue
         set slew [worst_load_slew $net]
-        if {$slew > $leaf_target_ps || ([only_registers $net] && ![port_leaf $net] && [reach $net] > $leaf_reach)} {
+        # In run full-8 an egress port leaf over the slew estimate was halved, and the repeater took the latest port
+        # register to 352.3 ps at sign-off, over the specification's 350. Port leaves are left as built.
+        if {[port_leaf $net]} continue
+        if {$slew > $leaf_target_ps || ([only_registers $net] && [reach $net] > $leaf_reach)} {
             lappend slow_nets [list $net $slew]
         }
     }

@@ -115,13 +115,19 @@ foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]
         dict set drc_nets $name $net
     }
 }
-# With ECO_REROUTE=1 the nets that detailed routing left with violations are routed again, and slew misses take new
-# cells. It is off by default. In run full-7 two violations at x = 146.5 um (the spot of full-2 and full-3) came out
-# clean when their three nets were routed again (trials eco-4 and eco-5), but the reroute left the clock trunk's first
-# net open at the port buffer's M1 output, and sign-off then failed LVS, parasitics and setup (-0.2 ps).
+# With ECO_REROUTE=1 (flow/flow.mk's default) the nets that detailed routing left with violations are routed again, and
+# slew and setup misses take new or resized cells. In run full-7 two violations at x = 146.5 um came out clean when
+# their three nets were routed again (trials eco-4 and eco-5), but the reroute left the clock trunk's first net open at
+# the port buffer's M1 output, and sign-off then failed LVS, parasitics and setup (-0.2 ps); that cause was not found,
+# and only sign-off's LVS shows such an open.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 set new_cells [expr {$reroute && [llength [slew_violators]]}]
-if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] && !$new_cells)} {
+# A setup miss that the Vt twins left, such as run full-10's path into a clock gate's enable (its path all SLVT, the
+# gate's flavour kept by the Vt plan), takes stronger drivers or buffers from repair_timing, then a hold repair should
+# that have broken hold. Setup margin 2 ps: the final stage's timer read run full-9's worst setup as sign-off did (+3.2 ps).
+set eco_setup_margin 2.0
+set sized [expr {$reroute && [sta::worst_slack -scene slow -max] < 0}]
+if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] && !$new_cells && !$sized)} {
     lappend report "no reroute: ECO_REROUTE is off, nothing is left for it, or it was refused before"
     refill
 } else {
@@ -135,6 +141,14 @@ if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] &&
     # The SPEF stands for every net that repair leaves alone; its own nets are estimated from placement (EST-0027).
     if {$new_cells} {
         repair_design -slew_margin 0
+    }
+    if {$sized} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -max_passes 20
+        lappend report [format "%s  after setup sizing" [status_line "sized"]]
+        if {[worst_hold] < 0} {
+            repair_timing -hold -hold_margin 1.0
+            lappend report [format "%s  after hold repair" [status_line "hold repair"]]
+        }
     }
 
     # Cells that kept their master and place are locked, so legalization moves only new and resized ones.

@@ -121,12 +121,13 @@ $(FLOW_DIR)/reports/vt_mix.txt $(FLOW_DIR)/reports/leakage.txt: $(FLOW_DIR)/5_3_
 
 # ECO round on the routed database: Vt twins for the last setup, hold and slew misses, then, with ECO_REROUTE=1, stronger
 # drivers or buffers with incremental routing. Should the reroute fail or leave more routing violations than it found,
-# the stage runs once more without it and passes the Vt-only result on, its gate file naming what is left. The reroute
-# is off by default: on run full-2's database it left 104 violations where it found 6 (trial eco-1), on run full-6's 118
-# where it found none (trial eco-2), and on run full-7's it cleared two but opened the clock trunk (trial eco-5).
+# the stage runs once more without it and passes the Vt-only result on, its gate file naming what is left. On run
+# full-2's database the reroute left 104 violations where it found 6 (trial eco-1), on run full-6's 118 where it found
+# none (trial eco-2), and on run full-7's it cleared two but opened the clock trunk (trial eco-5). On run full-10's it
+# sized two drivers of the one setup miss and routed their 6 nets clean (trial eco-6), so it is on by default.
 $(FLOW_DIR)/stamps/5_4_eco.sum: flow/eco.tcl $(VT_COMMON) $(FLOW_DIR)/5_3_leakage.odb
 
-ECO_REROUTE ?= 0
+ECO_REROUTE ?= 1
 # Eight threads, since the reroute runs the detailed router over the whole block.
 ECO_RUN = STAGE_INPUT=$(FLOW_DIR)/5_3_leakage.odb STAGE_OUTPUT=$@ STAGE_NAME=5_4_eco EXTRACT_SPEF=$(FLOW_DIR)/5_3_leakage.spef
 ECO_OPENROAD = openroad -exit -no_splash -threads 8
