@@ -247,6 +247,30 @@ TT cell leakage after recovery 72.96 uW                 50.91 uW
 Power on the workload at TT    52.22 mW                 52.03 mW
 ============================== ======================== ===================
 
+Run ``full-12``: ``make signoff`` from a clean checkout
+-------------------------------------------------------
+
+``git clone`` at b5d64e4 (whose flow files equal those of 20128f9), ``build/`` a link to an empty folder, ``make
+signoff``, with no change to the checkout during the run. It ran from 03:22 to 05:22 on 2026-12-26 (1 h 59 min, from
+most of that time with the trial ``eco-6`` and run ``full-13`` of the next pass beside it), and gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 233 s
+    PASS  slack        36 of 36 items passed, 236 s
+    PASS  lvs          7 of 7 items passed, 297 s
+    PASS  clocks       10 of 10 items passed, 520 s
+    PASS  routing      6 of 6 items passed, 740 s
+    PASS  drc          3 of 3 items passed, 994 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upupa_rvb: 31 passed; not applicable: frozen, antenna, levels
+
+Every project check passed in the same run, with the figures of ``full-9`` (latest port register 349.8 ps, port
+registers -22.0 to +29.0 ps from the mean at SS, clock-pin slew 51.6 ps at TT, SLVT 3.2%, RVT 77.1%, utilization 53.0%
+to 58.0%), and each fault input was rejected. Its LEF, both Liberty models and the views SDC are byte for byte the
+committed ones; the stage reports from floorplan to final differ from ``full-9``'s only in their run times; and its GDS
+has ``full-9``'s 14,323,817 records, equal except the dates in the library and structure headers (compared record by
+record). ``full-12`` is the clean-checkout run that ``full-9``'s layout lacked.
+
 Not done or not checked
 -----------------------
 
@@ -263,7 +287,7 @@ Not done or not checked
   9a8a3f3 (the flow files of 20128f9) with an empty folder and no change during the run, ``make signoff``, reproduced
   ``full-9`` through GDS: its LEF, both Liberty models and the views SDC are byte for byte the committed ones, and its
   final stage report, global route and tree reports match. Its sign-off run had only started when the session ended,
-  so no sign-off result of ``full-11`` exists.
+  so no sign-off result of ``full-11`` exists. Run ``full-12`` (above) then gave SIGNOFF PASS from a clean checkout.
 * The ECO reroute that opened the clock trunk in ``full-7`` (trial ``eco-5``) was not investigated further; the trunk
   does not pass the strap pair at x = 146.4 um (it runs at y = 47 to 50 um), so the two were separate problems.
 * The variant of the recovery that also takes back flops on a failing flop's clock leaf was stopped before it ended.

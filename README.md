@@ -6,7 +6,7 @@ Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lida
 
 *Routed layout of run full-9, drawn by `flow/picture.py` from `make route`: SRAM macros (blue) with their pin channels (hatched) at both ends of the strip, standard cells (grey) in the centre, pins in red (ingress on the north edge, egress on the south edge, clock, reset and scan on the west edge).*
 
-**Status: SIGNOFF PASS at commit 20128f9, the layout of run full-9.** Run full-9 is `make signoff RECORD=1` from a fresh clone of c72f921 with an empty build folder, pulled to 9ae1ccb during detailed routing, so that the Vt stages and everything after them ran at 9ae1ccb. Commit 20128f9 adds that run's views and sign-off figures; from 9ae1ccb it differs only in those and in `signoff/pending`, whose rows were removed, so its flow files are those of the run. In the same build folder `make signoff` at 20128f9 rebuilt nothing and gave **SIGNOFF PASS** in both modes, with every project check passing (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
+**Status: SIGNOFF PASS at commit 20128f9, the layout of run full-9.** Run full-9 is `make signoff RECORD=1` from a fresh clone of c72f921 with an empty build folder, pulled to 9ae1ccb during detailed routing, so that the Vt stages and everything after them ran at 9ae1ccb. Commit 20128f9 adds that run's views and sign-off figures; from 9ae1ccb it differs only in those and in `signoff/pending`, whose rows were removed, so its flow files are those of the run. In the same build folder `make signoff` at 20128f9 rebuilt nothing and gave **SIGNOFF PASS** in both modes, with every project check passing. Run full-12, `make signoff` from a fresh clone of b5d64e4 (the flow files of 20128f9) with an empty build folder and no change during the run, repeated that layout (views byte for byte, GDS equal but for its header dates) and gave **SIGNOFF PASS** (31 passed) with every project check passing (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
 
 ## RTL freeze
 
@@ -53,7 +53,7 @@ Open and weak points:
 * The latest port register (`u_egress.bev_tdata[104]`) is 0.2 ps inside the specification's 350 ps at SS. It sits below a repeater that the leaf splitting puts on its egress leaf. Leaving port leaves as built took it to 321.3 ps at global route (trial cts-2), but run full-10 with that change stopped 1.1 ps short of setup at a clock gate's enable, which the Vt stages cannot reach, so the flow keeps run full-9's rule.
 * The worst signal slew is 0.3198 ns against 0.32 ns, and setup +3.2 ps, so a small change of the layout can break either. The ECO stage adds no cells by default (`ECO_REROUTE=1`, whose reroute opened the clock trunk on run full-7's database, not investigated further).
 * After leakage recovery the slow view's egress outputs meet their budget only up to 14.0 fF (bev_tdata) against the budget's 10 fF; in run full-7 it was 39.9 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
-* Runs full-8 and full-9 were pulled to a later commit during detailed routing. Run full-11, a fresh clone of 9a8a3f3 with no change during it, reproduced full-9's views byte for byte through GDS, but its own sign-off run did not finish (`runs/closure_2.rst`).
+* Runs full-8 and full-9 were pulled to a later commit during detailed routing; run full-12, a fresh clone with no change during it, repeated full-9 and signed off (`runs/closure_2.rst`).
 * The lock's cells figure (100,000) is twice the requirement's estimate, its quantizer corner -65,536 cannot occur with 16-bit operands, and it gives the stream ports no shift-mode budget; these are listed, not changed.
 
 ## Building and testing
