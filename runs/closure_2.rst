@@ -5,7 +5,8 @@ Run ``full-7`` (release 1.0) left four sign-off items open: port skew at SS, two
 with the LVS short of one of them, and three pins over the slew limit at SS. Its leakage recovery also undid every
 LVT-to-RVT round. This pass read the cause of each from ``full-7``'s own databases and reports, tried each fix on
 those databases (trials ``cts-1``, ``pdn-1`` and ``vt-4``), and ran the result from fresh clones (``full-8`` to
-``full-10``). Run ``full-9`` signs off and is the run of record. The RTL is that of the freeze (e5d78b5).
+``full-10``). Run ``full-9`` signs off and was the run of record until run ``full-13`` of the next pass
+(``closure_3.rst``). The RTL is that of the freeze (e5d78b5).
 
 Port skew
 ---------
