@@ -3,7 +3,7 @@ Upupa-RVB integration notes
 
 Upupa-RVB is the range-view to bird's-eye-view scatter block of the lidar fusion SoC. It is a hard macro, ``upupa_rvb``, hardened flat on ASAP7 at 1.125 GHz (889 ps) with eight SRAM macros, and the SoC places two instances of it, one per sensor cluster. These notes give what the SoC team needs to place, connect, clock, reset, test and power it. The behaviour at the ports is specified in *Upupa-RVB interface*, and the budgets are derived in *Upupa-RVB specification*.
 
-Every figure here comes from run full-9 unless it is marked otherwise. It was a fresh clone of commit c72f921, pulled to 9ae1ccb during detailed routing, so the Vt stages and everything after them ran at 9ae1ccb. Commit 20128f9 adds the run's views and sign-off figures, and ``signoff run`` at 20128f9 gave SIGNOFF PASS in both modes. The tables below are regenerated from the run's build folder by one command.
+Every figure here comes from run full-13 unless it is marked otherwise. That run was ``make signoff RECORD=1`` from a fresh clone with an empty build folder, and the checkout did not change while it ran. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes. Its flow differs from that of run full-9, the previous run of record, in two ways. The clock-tree stage leaves the port registers' clock leaves as built, and the ECO stage sized two cells on the one setup miss that the Vt twins left. The tables below are regenerated from the run's build folder by one command.
 
 The SRAM macros have timing and power views at the typical corner only. A figure that rests on them is marked as an estimate.
 
@@ -54,16 +54,16 @@ clk is the only clock, at 889 ps in functional operation and 10 ns in scan shift
 ====== =================== ============================ =======================
 Corner Port registers (ps) Mean over all registers (ps) Port-register skew (ps)
 ====== =================== ============================ =======================
-SS     298.8 to 349.8      320.8                        29.0
-TT     224.2 to 261.6      245.2                        21.0
-FF     181.6 to 210.9      203.2                        16.3
+SS     296.4 to 324.0      317.1                        20.7
+TT     219.6 to 245.6      242.3                        18.2
+FF     177.0 to 200.8      200.7                        17.1
 ====== =================== ============================ =======================
 
 The port-register range is from our clock report (``make check-clock``), and the mean and the skew are from sign-off in functional mode. Both count the same 436 port registers: the flops behind every input but clk and scan_en, the scan chain heads and the reset's first stage among them, and the flops ahead of every output but scan_out. Sign-off's skew is the largest distance of a port register from the mean, and it is within the bar of 44.45 ps at every corner. The macros' clock pins load the tree with the capacitance of their typical views, so these figures are estimates to that extent.
 
-* The port budgets count from the mean clock arrival. The neighbours' port registers must therefore see the clock at 320.8 ps at SS (245.2 ps at TT, 203.2 ps at FF) from the same source edge, within their own skew. This is the figure the SoC's clock tree must match.
-* The specification allows at most 350 ps at SS at the port registers. The latest is ``u_egress.bev_tdata[104]`` at 349.8 ps, 0.2 ps inside.
-* Clock-pin slew at the registers is 48.0 ps at TT in sign-off (47.9 ps in our clock report), within the specification's 60 ps.
+* The port budgets count from the mean clock arrival. The neighbours' port registers must therefore see the clock at 317.1 ps at SS (242.3 ps at TT, 200.7 ps at FF) from the same source edge, within their own skew. This is the figure the SoC's clock tree must match.
+* The specification allows at most 350 ps at SS at the port registers. The latest is ``u_scatter.u_occupancy.rows[30].bits_q[4]`` at 324.0 ps, 26.0 ps inside. In run full-9, whose tree split the port registers' leaves, the latest was ``u_egress.bev_tdata[104]`` at 349.8 ps.
+* Clock-pin slew at the registers is 54.0 ps at TT in sign-off (52.1 ps in our clock report), within the specification's 60 ps.
 
 Port budgets
 ------------
@@ -83,9 +83,9 @@ scan ports       shift 2 ns          8 ns
 
 The minimum external delay is 0 on every port. An input may therefore change from the mean clock arrival on, and an output changes no earlier than 8 ps after it, so a neighbour's register must need no more hold than that. Every port is registered inside, and no path runs combinationally from an input to an output.
 
-Sign-off timed the block in its SDC context with extracted parasitics and 5% OCV. Inside the block, setup leaves +3.2 ps at SS, and hold +12.1 ps at SS and +3.4 ps at FF. The tightest port is bev_tready, whose path to the enable of the egress port clock gate leaves +11.2 ps at SS. The tightest output is ``bev_tkeep[15]`` at +40.8 ps at SS. Input hold is tightest at ``scan_in[2]`` with +3.5 ps at FF, and output hold at the neighbours is met by +47.5 ps at FF (``bev_tdata[241]``). None of these port paths touches an SRAM.
+Sign-off timed the block in its SDC context with extracted parasitics and 5% OCV. Inside the block, setup leaves +3.3 ps at SS, and hold +28.4 ps at SS and +2.7 ps at FF. The tightest port is rst_n, whose path to the rv_tready register leaves +18.7 ps at SS. Next comes bev_tready, whose path to the enable of the egress port clock gate leaves +28.9 ps. The tightest output is ``bev_tkeep[13]`` at +72.2 ps at SS. Input hold is tightest at ``scan_in[2]`` with +17.5 ps at FF, and output hold at the neighbours is met by +47.0 ps at FF (``bev_tdata[69]``). None of these port paths touches an SRAM.
 
-The view tables below give each port group's margin from the Liberty models. The models leave out the OCV derate. Against the mean arrival, the slow view's bev_tready constraint leaves 42.9 ps, where sign-off finds 11.2 ps with the derate. We read this from the figures and did not trace it in the tool. The SoC's timing of the block must apply its own derate to the block's arcs.
+The view tables below give each port group's margin from the Liberty models. The models leave out the OCV derate. Against the mean arrival, the slow view's bev_tready constraint leaves 57.6 ps, where sign-off finds 28.9 ps with the derate, and its rst_n constraint leaves 61.5 ps, where sign-off finds 18.7 ps. We read this from the figures and did not trace it in the tool. The SoC's timing of the block must apply its own derate to the block's arcs.
 
 Reset
 -----
@@ -101,7 +101,7 @@ rst_n is synchronous and active low, on the west edge with a budget of 400 ps in
 Scan
 ----
 
-The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. They are stitched by placement, and after the clock tree each chain takes the flops of a clock leaf together. In run full-9 they hold 7,637 flip-flops.
+The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. They are stitched by placement, and after the clock tree each chain takes the flops of a clock leaf together. In run full-13 they hold 7,637 flip-flops.
 
 ===== ====== ===== ====== ===== ====== ===== ======
 Chain Length Chain Length Chain Length Chain Length
@@ -121,7 +121,7 @@ Power
 
 VDD and VSS are pins on M9 only, 16 straps each, 1.6 um wide, on a pitch of 21.6 um and running north to south from y = 2.151 to 90.189 um. VSS straps start at x = 5.36 um and VDD straps at x = 8.56 um. The SoC's supply must land on these straps.
 
-Inside, the grid has M1 and M2 rails, M5, M6 and M7 straps, macro grids on M4 and M5, and M8 and M9 straps. Static IR drop with ideal supplies at the M9 pins is 1.10% on VDD and 1.19% (8.33 mV) on VSS (estimate), with the workload's activity and each 256x128 macro counted at 2.0 mW and each 256x32 macro at 0.6 mW. Power on the workload at TT is 52.03 mW (estimate), of which the macros take 39.6 mW.
+Inside, the grid has M1 and M2 rails, M5, M6 and M7 straps, macro grids on M4 and M5, and M8 and M9 straps. Static IR drop with ideal supplies at the M9 pins is 1.10% on VDD and 1.19% (8.33 mV) on VSS (estimate), with the workload's activity and each 256x128 macro counted at 2.0 mW and each 256x32 macro at 0.6 mW. Power on the workload at TT is 52.04 mW (estimate), of which the macros take 39.6 mW.
 
 The specification allows 3% per rail and the drops of the SoC grid and the block add. We take the block's share as 1.2%, its measured worst (estimate), which leaves 1.8% (about 12.6 mV at 0.7 V) to the SoC grid down to the M9 pins. Our sign-off still holds the block to the whole 3%, since no split is set.
 
@@ -130,7 +130,7 @@ Hand-off views
 
 ``make views`` writes every view to ``build/views/`` from the final database. The LEF, the two Liberty models and the views' SDC are committed in ``views/``, and sign-off rebuilds them and compares them with the committed copies. The others are built only.
 
-The committed views are those of run full-9, and sign-off's rebuilt check at 20128f9 found them identical to the views that it rebuilt. The LEF and the views' SDC did not change from run full-7.
+The committed views are those of run full-13. Sign-off at commit 5331c4c (run full-13) rebuilt all four and found each identical to the committed copy. The LEF and the views' SDC did not change from runs full-9 and full-7, and both Liberty models did.
 
 ======================================== ========= ==================================================================
 View                                     Kept      Made by
@@ -150,7 +150,7 @@ A model written with both corners loaded took the slow clock-to-output at the fa
 View tables
 -----------
 
-The tables of this section were generated by ``scripts/view_table.py`` on the build folder of run full-9 (``python3 scripts/view_table.py BUILD``, where BUILD holds ``views/``, ``flow/6_final.def``, ``flow/libraries.tcl`` and ``checks/clock_report.txt``). They compare the LEF with the outline and the pin rule, and the Liberty models with the specification's port budgets at the load and input slew that the budgets assume and at the port-register insertion of the clock report. The script fails on any miss and on anything it cannot read.
+The tables of this section were generated by ``scripts/view_table.py`` on the build folder of run full-13 (``python3 scripts/view_table.py BUILD``, where BUILD holds ``views/``, ``flow/6_final.def``, ``flow/libraries.tcl`` and ``checks/clock_report.txt``). They compare the LEF with the outline and the pin rule, and the Liberty models with the specification's port budgets at the load and input slew that the budgets assume and at the port-register insertion of the clock report. The script fails on any miss and on anything it cannot read.
 
 The budgets assume 10 fF on every output (``set_load`` in the SDC) and a BUFx2_ASAP7_75t_R driving every input (``set_driving_cell``). Neither SDC gives clk an input transition, and the views SDC gives it no driving cell either. The script reads the models as follows.
 
@@ -189,71 +189,71 @@ M5    444         north, south
 M9                             VDD 16 shapes, VSS 16 shapes
 ===== =========== ============ ============================
 
-Port timing of the slow view (views/upupa_rvb_slow.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 298.8 to 349.8 ps (func_ss in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
+Port timing of the slow view (views/upupa_rvb_slow.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 296.4 to 324.0 ps (func_ss in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
 
-========== ==== ===== =============== ==== ========================= =========== ====== ====== ======= ======
-Group      Pins Mode  Check           Load Data slew                 Clock slew  Model  Needed Allowed Margin
-========== ==== ===== =============== ==== ========================= =========== ====== ====== ======= ======
-rv_tdata   128  func  setup                11.9 to 64.4, not indexed not indexed -84.2  265.6  502.0   236.4
-rv_tdata   128  func  hold                 11.9 to 64.4, not indexed not indexed 195.6  203.6  298.8   95.2
-rv_tkeep   16   func  setup                13.6 to 23.9, not indexed not indexed -108.8 241.0  502.0   261.0
-rv_tkeep   16   func  hold                 13.6 to 23.9, not indexed not indexed 183.7  191.7  298.8   107.1
-rv_tlast   1    func  setup                16.7 to 19.2, not indexed not indexed 55.6   405.4  502.0   96.6
-rv_tlast   1    func  hold                 16.7 to 19.2, not indexed not indexed 169.6  177.6  298.8   121.2
-rv_tready  1    func  clock-to-output 10.0                           not indexed 585.1  286.3  502.0   215.7
-rv_tuser   3    func  setup                19.3 to 35.0, not indexed not indexed 74.7   424.5  502.0   77.5
-rv_tuser   3    func  hold                 19.3 to 35.0, not indexed not indexed 170.6  178.6  298.8   120.2
-rv_tvalid  1    func  setup                12.5 to 13.2, not indexed not indexed 128.4  478.2  502.0   23.8
-rv_tvalid  1    func  hold                 12.5 to 13.2, not indexed not indexed 173.9  181.9  298.8   116.9
-bev_tdata  256  func  clock-to-output 10.0                           not indexed 747.8  449.0  462.0   13.0
-bev_tkeep  32   func  clock-to-output 10.0                           not indexed 743.4  444.6  462.0   17.4
-bev_tlast  1    func  clock-to-output 10.0                           not indexed 680.6  381.8  462.0   80.2
-bev_tready 1    func  setup                13.4 to 14.6, not indexed not indexed 98.3   448.1  462.0   13.9
-bev_tready 1    func  hold                 13.4 to 14.6, not indexed not indexed 178.3  186.3  298.8   112.5
-bev_tuser  3    func  clock-to-output 10.0                           not indexed 665.6  366.8  462.0   95.2
-bev_tvalid 1    func  clock-to-output 10.0                           not indexed 707.2  408.4  462.0   53.6
-rst_n      1    func  setup                13.7 to 15.0, not indexed not indexed 47.9   397.7  462.0   64.3
-rst_n      1    func  hold                 13.7 to 15.0, not indexed not indexed 113.7  121.7  298.8   177.1
-scan_in    8    shift setup                11.2 to 12.1, not indexed not indexed -98.7  251.1  7973.0  7721.9
-scan_in    8    shift hold                 11.2 to 12.1, not indexed not indexed 227.0  235.0  298.8   63.8
-========== ==== ===== =============== ==== ========================= =========== ====== ====== ======= ======
+========== ==== ===== =============== ==== ========================= =========== ===== ====== ======= ======
+Group      Pins Mode  Check           Load Data slew                 Clock slew  Model Needed Allowed Margin
+========== ==== ===== =============== ==== ========================= =========== ===== ====== ======= ======
+rv_tdata   128  func  setup                12.0 to 61.4, not indexed not indexed -73.8 250.2  502.0   251.8
+rv_tdata   128  func  hold                 12.0 to 61.4, not indexed not indexed 169.8 177.8  296.4   118.6
+rv_tkeep   16   func  setup                14.2 to 23.9, not indexed not indexed -77.7 246.3  502.0   255.7
+rv_tkeep   16   func  hold                 14.2 to 23.9, not indexed not indexed 151.3 159.3  296.4   137.1
+rv_tlast   1    func  setup                14.7 to 16.4, not indexed not indexed 101.7 425.7  502.0   76.3
+rv_tlast   1    func  hold                 14.7 to 16.4, not indexed not indexed 141.6 149.6  296.4   146.8
+rv_tready  1    func  clock-to-output 10.0                           not indexed 569.5 273.1  502.0   228.9
+rv_tuser   3    func  setup                13.6 to 23.8, not indexed not indexed 113.3 437.3  502.0   64.7
+rv_tuser   3    func  hold                 13.6 to 23.8, not indexed not indexed 146.9 154.9  296.4   141.5
+rv_tvalid  1    func  setup                13.3 to 14.4, not indexed not indexed 99.5  423.5  502.0   78.5
+rv_tvalid  1    func  hold                 13.3 to 14.4, not indexed not indexed 142.4 150.4  296.4   146.0
+bev_tdata  256  func  clock-to-output 10.0                           not indexed 690.0 393.6  462.0   68.4
+bev_tkeep  32   func  clock-to-output 10.0                           not indexed 707.9 411.5  462.0   50.5
+bev_tlast  1    func  clock-to-output 10.0                           not indexed 674.6 378.2  462.0   83.8
+bev_tready 1    func  setup                13.0 to 14.0, not indexed not indexed 87.3  411.3  462.0   50.7
+bev_tready 1    func  hold                 13.0 to 14.0, not indexed not indexed 150.9 158.9  296.4   137.5
+bev_tuser  3    func  clock-to-output 10.0                           not indexed 675.9 379.5  462.0   82.5
+bev_tvalid 1    func  clock-to-output 10.0                           not indexed 692.0 395.6  462.0   66.4
+rst_n      1    func  setup                13.7 to 15.0, not indexed not indexed 83.4  407.4  462.0   54.6
+rst_n      1    func  hold                 13.7 to 15.0, not indexed not indexed 81.6  89.6   296.4   206.8
+scan_in    8    shift setup                11.2 to 12.1, not indexed not indexed -84.2 239.8  7973.0  7733.2
+scan_in    8    shift hold                 11.2 to 12.1, not indexed not indexed 174.7 182.7  296.4   113.7
+========== ==== ===== =============== ==== ========================= =========== ===== ====== ======= ======
 
-Port timing of the fast view (views/upupa_rvb_fast.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 181.6 to 210.9 ps (func_ff in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
+Port timing of the fast view (views/upupa_rvb_fast.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 177.0 to 200.8 ps (func_ff in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
 
-========== ==== ===== =============== ==== ======================== =========== ====== ====== ======= ======
-Group      Pins Mode  Check           Load Data slew                Clock slew  Model  Needed Allowed Margin
-========== ==== ===== =============== ==== ======================== =========== ====== ====== ======= ======
-rv_tdata   128  func  setup                5.6 to 27.7, not indexed not indexed -89.6  121.3  502.0   380.7
-rv_tdata   128  func  hold                 5.6 to 27.7, not indexed not indexed 145.2  153.2  181.6   28.4
-rv_tkeep   16   func  setup                6.4 to 10.8, not indexed not indexed -100.2 110.7  502.0   391.3
-rv_tkeep   16   func  hold                 6.4 to 10.8, not indexed not indexed 142.3  150.3  181.6   31.3
-rv_tlast   1    func  setup                8.0 to 8.8, not indexed  not indexed -15.0  195.9  502.0   306.1
-rv_tlast   1    func  hold                 8.0 to 8.8, not indexed  not indexed 136.3  144.3  181.6   37.3
-rv_tready  1    func  clock-to-output 10.0                          not indexed 323.1  141.5  502.0   360.5
-rv_tuser   3    func  setup                9.3 to 15.4, not indexed not indexed -5.1   205.8  502.0   296.2
-rv_tuser   3    func  hold                 9.3 to 15.4, not indexed not indexed 135.7  143.7  181.6   37.9
-rv_tvalid  1    func  setup                5.9 to 6.3, not indexed  not indexed 34.1   245.0  502.0   257.0
-rv_tvalid  1    func  hold                 5.9 to 6.3, not indexed  not indexed 135.5  143.5  181.6   38.1
-bev_tdata  256  func  clock-to-output 10.0                          not indexed 396.9  215.3  462.0   246.7
-bev_tkeep  32   func  clock-to-output 10.0                          not indexed 394.1  212.5  462.0   249.5
-bev_tlast  1    func  clock-to-output 10.0                          not indexed 370.8  189.2  462.0   272.8
-bev_tready 1    func  setup                6.5 to 7.0, not indexed  not indexed 36.5   247.4  462.0   214.6
-bev_tready 1    func  hold                 6.5 to 7.0, not indexed  not indexed 123.5  131.5  181.6   50.1
-bev_tuser  3    func  clock-to-output 10.0                          not indexed 362.9  181.3  462.0   280.7
-bev_tvalid 1    func  clock-to-output 10.0                          not indexed 385.4  203.8  462.0   258.2
-rst_n      1    func  setup                6.5 to 7.1, not indexed  not indexed 0.6    211.5  462.0   250.5
-rst_n      1    func  hold                 6.5 to 7.1, not indexed  not indexed 83.1   91.1   181.6   90.5
-scan_in    8    shift setup                5.3 to 5.8, not indexed  not indexed -86.1  124.8  7973.0  7848.2
-scan_in    8    shift hold                 5.3 to 5.8, not indexed  not indexed 156.7  164.7  181.6   16.9
-========== ==== ===== =============== ==== ======================== =========== ====== ====== ======= ======
+========== ==== ===== =============== ==== ======================== =========== ===== ====== ======= ======
+Group      Pins Mode  Check           Load Data slew                Clock slew  Model Needed Allowed Margin
+========== ==== ===== =============== ==== ======================== =========== ===== ====== ======= ======
+rv_tdata   128  func  setup                5.7 to 26.5, not indexed not indexed -84.8 116.0  502.0   386.0
+rv_tdata   128  func  hold                 5.7 to 26.5, not indexed not indexed 137.3 145.3  177.0   31.7
+rv_tkeep   16   func  setup                6.7 to 10.8, not indexed not indexed -85.2 115.6  502.0   386.4
+rv_tkeep   16   func  hold                 6.7 to 10.8, not indexed not indexed 126.0 134.0  177.0   43.0
+rv_tlast   1    func  setup                7.0 to 7.7, not indexed  not indexed 8.0   208.8  502.0   293.2
+rv_tlast   1    func  hold                 7.0 to 7.7, not indexed  not indexed 123.7 131.7  177.0   45.3
+rv_tready  1    func  clock-to-output 10.0                          not indexed 312.4 135.4  502.0   366.6
+rv_tuser   3    func  setup                6.4 to 10.8, not indexed not indexed 16.6  217.4  502.0   284.6
+rv_tuser   3    func  hold                 6.4 to 10.8, not indexed not indexed 126.1 134.1  177.0   42.9
+rv_tvalid  1    func  setup                6.3 to 6.8, not indexed  not indexed 15.5  216.3  502.0   285.7
+rv_tvalid  1    func  hold                 6.3 to 6.8, not indexed  not indexed 116.7 124.7  177.0   52.3
+bev_tdata  256  func  clock-to-output 10.0                          not indexed 362.5 185.5  462.0   276.5
+bev_tkeep  32   func  clock-to-output 10.0                          not indexed 371.4 194.4  462.0   267.6
+bev_tlast  1    func  clock-to-output 10.0                          not indexed 368.4 191.4  462.0   270.6
+bev_tready 1    func  setup                6.2 to 6.7, not indexed  not indexed 31.1  231.9  462.0   230.1
+bev_tready 1    func  hold                 6.2 to 6.7, not indexed  not indexed 112.1 120.1  177.0   56.9
+bev_tuser  3    func  clock-to-output 10.0                          not indexed 370.5 193.5  462.0   268.5
+bev_tvalid 1    func  clock-to-output 10.0                          not indexed 377.2 200.2  462.0   261.8
+rst_n      1    func  setup                6.5 to 7.0, not indexed  not indexed 24.9  225.7  462.0   236.3
+rst_n      1    func  hold                 6.5 to 7.0, not indexed  not indexed 62.6  70.6   177.0   106.4
+scan_in    8    shift setup                5.3 to 5.8, not indexed  not indexed -85.8 115.0  7973.0  7858.0
+scan_in    8    shift hold                 5.3 to 5.8, not indexed  not indexed 137.2 145.2  177.0   31.8
+========== ==== ===== =============== ==== ======================== =========== ===== ====== ======= ======
 
 Clock insertion (ps): port registers and all sinks from checks/clock_report.txt (midway between early and late), and the views' clock tree paths on the rising edge.
 
 ======= =========== ========== =========== ========== ======== ========
 Scene   Ports first Ports last Sinks first Sinks last View min View max
 ======= =========== ========== =========== ========== ======== ========
-func_ss 298.8       349.8      264.3       504.1      244.9    498.9
-func_ff 181.6       210.9      165.7       305.4      161.0    312.2
+func_ss 296.4       324.0      264.4       504.7      246.1    499.8
+func_ff 177.0       200.8      162.1       300.1      156.7    306.8
 ======= =========== ========== =========== ========== ======== ========
 
 Clock-to-output against load, for the SoC's egress and rv_tready loads (not a check). Margin is the budget's margin at the table's largest load, and Holds to is the largest load at which the group still meets the budget (fF, ps).
@@ -261,18 +261,18 @@ Clock-to-output against load, for the SoC's egress and rv_tready loads (not a ch
 ==== ========== ============ ====== ===========
 View Group      Largest load Margin Holds to
 ==== ========== ============ ====== ===========
-slow rv_tready  92.2         -47.4  77.4
-slow bev_tdata  92.2         -250.1 14.0
-slow bev_tkeep  92.2         -238.3 17.1
-slow bev_tlast  92.2         -182.9 35.0
-slow bev_tuser  92.2         -167.9 39.7
-slow bev_tvalid 92.2         -209.5 26.7
-fast rv_tready  92.2         252.1  beyond 92.2
-fast bev_tdata  92.2         138.2  beyond 92.2
-fast bev_tkeep  92.2         141.1  beyond 92.2
-fast bev_tlast  92.2         164.3  beyond 92.2
-fast bev_tuser  92.2         172.8  beyond 92.2
-fast bev_tvalid 92.2         151.0  beyond 92.2
+slow rv_tready  92.2         -34.2  81.5
+slow bev_tdata  92.2         -194.6 31.4
+slow bev_tkeep  92.2         -205.7 27.9
+slow bev_tlast  92.2         -179.4 36.1
+slow bev_tuser  92.2         -180.7 35.7
+slow bev_tvalid 92.2         -196.7 30.7
+fast rv_tready  92.2         258.1  beyond 92.2
+fast bev_tdata  92.2         168.1  beyond 92.2
+fast bev_tkeep  92.2         159.1  beyond 92.2
+fast bev_tlast  92.2         162.2  beyond 92.2
+fast bev_tuser  92.2         161.4  beyond 92.2
+fast bev_tvalid 92.2         154.4  beyond 92.2
 ==== ========== ============ ====== ===========
 
 Its verdict lines:
@@ -284,31 +284,32 @@ Its verdict lines:
     PASS pin layers: signal pins on M4, M5 (M7 at most), supply pins on M9
     PASS pin sides: 150 north, 294 south, 0 east, 19 west, each as the floorplan rule puts it
     PASS slow view and LEF carry the same 465 pins
-    PASS slow view: clock-to-output of 6 port groups within budget, least margin 13.0 ps at bev_tdata (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS slow view: hold of 8 port groups within budget, least margin 63.8 ps at scan_in (data slew 11.2 to 64.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS slow view: setup of 8 port groups within budget, least margin 13.9 ps at bev_tready (data slew 11.2 to 64.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: clock-to-output of 6 port groups within budget, least margin 50.5 ps at bev_tkeep (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: hold of 8 port groups within budget, least margin 113.7 ps at scan_in (data slew 11.2 to 61.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: setup of 8 port groups within budget, least margin 50.7 ps at bev_tready (data slew 11.2 to 61.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     PASS fast view and LEF carry the same 465 pins
-    PASS fast view: clock-to-output of 6 port groups within budget, least margin 246.7 ps at bev_tdata (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS fast view: hold of 8 port groups within budget, least margin 16.9 ps at scan_in (data slew 5.3 to 27.7 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS fast view: setup of 8 port groups within budget, least margin 214.6 ps at bev_tready (data slew 5.3 to 27.7 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: clock-to-output of 6 port groups within budget, least margin 261.8 ps at bev_tvalid (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: hold of 8 port groups within budget, least margin 31.7 ps at rv_tdata (data slew 5.3 to 26.5 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: setup of 8 port groups within budget, least margin 230.1 ps at bev_tready (data slew 5.3 to 26.5 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     VIEWS PASS
 
-What the tables show in run full-9:
+What the tables show in run full-13:
 
 * The outline, the pin sides and the pin layers match the specification's floorplan, and both models carry the LEF's 465 pins.
-* At the budget's 10 fF every output meets its budget in both views, so the script passes on run full-9. The tightest is bev_tdata, with 13.0 ps in the slow view, then bev_tkeep with 17.4 ps. In run full-7 they had 75.9 and 76.9 ps. The leakage recovery took ``u_egress`` from 61.1% to 98.8% RVT in run full-9, which we take to be the cause; the egress cells were not inspected one by one.
-* bev_tready is the tightest input, with 13.9 ps at the latest port-register insertion in the slow view, and +11.2 ps in sign-off with the OCV derate.
-* Hold at the inputs leaves at least 16.9 ps in the fast view (scan_in, then rv_tdata with 28.4 ps). Sign-off finds +3.5 ps at ``scan_in[2]`` at FF with the derate.
-* The data slews that a BUFx2_ASAP7_75t_R gives at the pins are 11.2 to 64.4 ps at SS and 5.3 to 27.7 ps at FF. The model's constraints already include these slews.
+* At the budget's 10 fF every output meets its budget in both views, so the script passes on run full-13. The tightest is bev_tkeep, with 50.5 ps in the slow view, then bev_tvalid with 66.4 ps and bev_tdata with 68.4 ps. In run full-9 bev_tdata and bev_tkeep had 13.0 and 17.4 ps, and in run full-7 75.9 and 76.9 ps.
+* The leakage recovery took ``u_egress`` to 99.2% RVT in run full-13, against 98.8% in run full-9, so it does not explain the gain over run full-9. Run full-10, whose tree also left the port registers' leaves as built, had 68.8 ps at bev_tdata and 50.9 ps at bev_tkeep in the slow view. We therefore take the egress registers' earlier clock to be the cause. The egress paths were not traced one by one.
+* bev_tready is the tightest input in the slow view, with 50.7 ps at the latest port-register insertion. Sign-off finds +28.9 ps there with the OCV derate, and +18.7 ps at rst_n, whose view margin is 54.6 ps.
+* Hold at the inputs leaves at least 31.7 ps in the fast view (rv_tdata, then scan_in with 31.8 ps). Sign-off finds +17.5 ps at ``scan_in[2]`` at FF with the derate.
+* The data slews that a BUFx2_ASAP7_75t_R gives at the pins are 11.2 to 61.4 ps at SS and 5.3 to 26.5 ps at FF. The model's constraints already include these slews.
 
 .. note::
 
-   The SoC must keep the egress load close to the budget's 10 fF. In the slow view bev_tdata meets its budget up to 14.0 fF only, bev_tkeep up to 17.1 fF, and bev_tvalid, bev_tlast and bev_tuser up to 26.7, 35.0 and 39.7 fF. At the table's largest load of 92.16 fF bev_tdata would miss by 250.1 ps. rv_tready meets its budget up to 77.4 fF, and every group in the fast view over the whole table.
+   The SoC must keep each egress load within 27.9 fF. In the slow view bev_tkeep meets its budget up to 27.9 fF, bev_tvalid up to 30.7 fF, bev_tdata up to 31.4 fF (14.0 fF in run full-9), and bev_tuser and bev_tlast up to 35.7 and 36.1 fF. At the table's largest load of 92.16 fF bev_tkeep would miss by 205.7 ps. rv_tready meets its budget up to 81.5 fF, and every group in the fast view over the whole table.
 
 Open items
 ----------
 
-None in sign-off. The margins that are small enough to watch are the latest port register's insertion (349.8 ps against 350 ps at SS), the worst signal slew (0.3198 ns against 0.32 ns at SS) and the egress load above.
+None in sign-off. The margins that are small enough to watch are the worst signal slew (0.3198 ns against 0.32 ns at SS), setup (+3.3 ps at SS), hold at FF (+2.7 ps in sign-off, where the flow's final report reads +3.6 ps) and the egress load above.
 
 Not checked
 -----------

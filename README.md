@@ -2,11 +2,11 @@
 
 Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lidar fusion SoC. It takes a work unit of 512 range-view pixels (16 signed INT8 channels each) and up to 512 lidar points on a 128-bit AXI4-Stream, quantizes each point into a cell of a 32 x 32 BEV tile, merges the point's pixel feature into that cell with a channel-wise signed max, and sends each point's cell feature, the whole tile and a status beat on a 256-bit AXI4-Stream. Two scatter lanes with merge windows feed four BEV SRAM banks. The block is hardened flat on ASAP7 at 1.125 GHz (889 ps) with eight SRAM macros, as a 4:1 strip between the two backbones.
 
-![Routed layout, run full-9](doc/images/routed.png)
+![Routed layout, run full-13](doc/images/routed.png)
 
-*Routed layout of run full-9, drawn by `flow/picture.py` from `make route`: SRAM macros (blue) with their pin channels (hatched) at both ends of the strip, standard cells (grey) in the centre, pins in red (ingress on the north edge, egress on the south edge, clock, reset and scan on the west edge).*
+*Routed layout of run full-13, drawn by `flow/picture.py` from `make route`: SRAM macros (blue) with their pin channels (hatched) at both ends of the strip, standard cells (grey) in the centre, pins in red (ingress on the north edge, egress on the south edge, clock, reset and scan on the west edge).*
 
-**Status: SIGNOFF PASS at commit 20128f9, the layout of run full-9.** Run full-9 is `make signoff RECORD=1` from a fresh clone of c72f921 with an empty build folder, pulled to 9ae1ccb during detailed routing, so that the Vt stages and everything after them ran at 9ae1ccb. Commit 20128f9 adds that run's views and sign-off figures; from 9ae1ccb it differs only in those and in `signoff/pending`, whose rows were removed, so its flow files are those of the run. In the same build folder `make signoff` at 20128f9 rebuilt nothing and gave **SIGNOFF PASS** in both modes, with every project check passing. Run full-12, `make signoff` from a fresh clone of b5d64e4 (the flow files of 20128f9) with an empty build folder and no change during the run, repeated that layout (views byte for byte, GDS equal but for its header dates) and gave **SIGNOFF PASS** (31 passed) with every project check passing (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
+**Status: SIGNOFF PASS, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
 
 ## RTL freeze
 
@@ -14,27 +14,27 @@ The RTL is frozen at commit e5d78b5 (`WINDOW_DEPTH` 6, 53,515 cells at synthesis
 
 ## Targets and results
 
-Figures from run full-9; sign-off figures from `signoff run` at 20128f9 (`runs/signoff.csv`).
+Figures from run full-13; sign-off figures from its `signoff run` (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +3.2 ps (`u_scatter.u_crossbar.returns[1].data_q[90]` to a window entry); -64.3 ps before the Vt repair, +6.0 ps at global route; the flow's own final report reads the same +3.2 ps | `signoff`, run full-9 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.1 ps (SS), +3.4 ps (FF) | `signoff`, run full-9 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +3.3 ps (`u_feature_fetch.lanes[1].staged[13]` to a window entry); +10.8 ps at global route, -2.1 ps after the Vt repair, -1.1 ps after recovery and Vt twins, +3.3 ps after the ECO sizing; the flow's own final report reads the same +3.3 ps | `signoff`, run full-13 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +28.4 ps (SS), +2.7 ps (FF; the flow's final report reads +3.6 ps) | `signoff`, run full-13 |
 | Unit throughput, sustained workload | at most 2,000 cycles | 1,561 cycles | bench `test=workload` |
-| Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,242 placed, taps and fill aside | `signoff`, run full-9 |
-| Outline | die at most 32,596 um2, about 4:1, 53% starting utilization | die 352.998 x 92.340 um (32,595.8 um2), core 3.96:1, 53.0% at floorplan, 58.0% at the end | `make check-utilization`, run full-9 |
-| Routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing | `signoff`, run full-9 |
-| Clock insertion delay at the port registers | at most 350 ps at SS | 298.8 to 349.8 ps at sign-off's 436 port registers; mean register arrival 320.8 ps | `make check-clock`, `signoff`, run full-9 |
-| Port skew | sign-off bar 44.45 ps | 29.0 ps at SS, 21.0 ps at TT, 16.3 ps at FF | `signoff`, run full-9 |
-| Clock-pin slew | at most 60 ps at TT (sign-off bar) | 53.1 ps, 0 of 7,637 pins over | `signoff`, run full-9 |
-| Signal slew | at most 0.32 ns | 0 pins over (worst 0.3198 ns at SS) | `signoff`, run full-9 |
-| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 3.2%, LVT 19.8%, RVT 77.1% | `make check-vt`, run full-9 |
-| TT leakage before and after recovery | recorded | cells 177.86 uW on the timing-clean database, 50.91 uW after recovery (-71.4%); macros 1,031.2 uW (estimate) | `doc/vt_leakage.rst`, run full-9 |
-| Power on the workload at TT | recorded | 52.03 mW (estimate: SRAM views are typical only) | `signoff`, run full-9 |
-| Static IR drop | within 3% per rail | 1.10% VDD, 1.19% VSS (estimate) | `signoff`, run full-9 |
-| DRC and LVS | clean | clean | `signoff`, run full-9 |
+| Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,330 placed, taps and fill aside | `signoff`, run full-13 |
+| Outline | die at most 32,596 um2, about 4:1, 53% starting utilization | die 352.998 x 92.340 um (32,595.8 um2), core 3.96:1, 53.0% at floorplan, 58.1% at the end | `make check-utilization`, run full-13 |
+| Routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing and after the ECO reroute | `signoff`, run full-13 |
+| Clock insertion delay at the port registers | at most 350 ps at SS | 296.4 to 324.0 ps at sign-off's 436 port registers; mean register arrival 317.1 ps | `make check-clock`, `signoff`, run full-13 |
+| Port skew | sign-off bar 44.45 ps | 20.7 ps at SS, 18.2 ps at TT, 17.1 ps at FF | `signoff`, run full-13 |
+| Clock-pin slew | at most 60 ps at TT (sign-off bar) | 54.0 ps, 0 of 7,637 pins over | `signoff`, run full-13 |
+| Signal slew | at most 0.32 ns | 0 pins over (worst 0.3198 ns at SS) | `signoff`, run full-13 |
+| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 3.6%, LVT 19.7%, RVT 76.7% | `make check-vt`, run full-13 |
+| TT leakage before and after recovery | recorded | cells 176.36 uW after the Vt repair (setup -2.1 ps), 53.96 uW after recovery (-69.4%); macros 1,031.2 uW (estimate) | `doc/vt_leakage.rst`, run full-13 |
+| Power on the workload at TT | recorded | 52.04 mW (estimate: SRAM views are typical only) | `signoff`, run full-13 |
+| Static IR drop | within 3% per rail | 1.10% VDD, 1.19% VSS (estimate) | `signoff`, run full-13 |
+| DRC and LVS | clean | clean | `signoff`, run full-13 |
 
-The run table and records are in `runs/` (`runs/closure_2.rst` for this run). The specification is in `doc/specification.rst`, the port-level behaviour in `doc/interface.rst`, the integration notes for the SoC team in `doc/integration.rst`, the Vt mix and leakage in `doc/vt_leakage.rst`, the review findings in `doc/design_review.rst` and the protocol models in `doc/merge_model.rst`.
+The run table and records are in `runs/` (`runs/closure_3.rst` for this run). The specification is in `doc/specification.rst`, the port-level behaviour in `doc/interface.rst`, the integration notes for the SoC team in `doc/integration.rst`, the Vt mix and leakage in `doc/vt_leakage.rst`, the review findings in `doc/design_review.rst` and the protocol models in `doc/merge_model.rst`.
 
 ## What is closed and what is open
 
@@ -44,16 +44,16 @@ Closed:
 * Murphi models of the merge-window protocol (`make model`), with ten seeded faults that each fail.
 * Python reference model and case generator, and the self-checking testbench of twelve runs; all pass on the RTL, with every RTL assertion live in `make bench-assert`, and on the synthesized and the final netlist (`signoff` gatesim).
 * Full RTL of every unit, frozen at e5d78b5; lines 100% and branches 99.6% covered, mutants 28 of 30 and 20 of 20.
-* Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage, final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
-* Sign-off: `signoff run` at 20128f9 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
-* The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (latest port register 349.8 ps, port registers within 5% of the period of the mean, clock-pin slew at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
+* Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves (the port registers' leaves left as built) and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage (Vt twins, then sized drivers or buffers with the touched nets routed again), final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
+* Sign-off: the `signoff run` of run full-13 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
+* The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (latest port register 324.0 ps, port registers within 5% of the period of the mean, clock-pin slew at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
 
 Open and weak points:
 
-* The latest port register (`u_egress.bev_tdata[104]`) is 0.2 ps inside the specification's 350 ps at SS. It sits below a repeater that the leaf splitting puts on its egress leaf. Leaving port leaves as built took it to 321.3 ps at global route (trial cts-2), but run full-10 with that change stopped 1.1 ps short of setup at a clock gate's enable, which the Vt stages cannot reach, so the flow keeps run full-9's rule.
-* The worst signal slew is 0.3198 ns against 0.32 ns, and setup +3.2 ps, so a small change of the layout can break either. The ECO stage adds no cells by default (`ECO_REROUTE=1`, whose reroute opened the clock trunk on run full-7's database, not investigated further).
-* After leakage recovery the slow view's egress outputs meet their budget only up to 14.0 fF (bev_tdata) against the budget's 10 fF; in run full-7 it was 39.9 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
-* Runs full-8 and full-9 were pulled to a later commit during detailed routing; run full-12, a fresh clone with no change during it, repeated full-9 and signed off (`runs/closure_2.rst`).
+* The worst signal slew is 0.3198 ns against 0.32 ns, setup +3.3 ps and hold at FF +2.7 ps, so a small change of the layout can break any of them.
+* The ECO reroute is on by default. On run full-7's database it once opened the clock trunk (trial eco-5), and that cause was not found; only sign-off's LVS would show such an open. A reroute that leaves more routing violations than it found is refused, and the stage then keeps the Vt twins only.
+* In the slow view the egress outputs meet their budget up to 27.9 fF (bev_tkeep) and 31.4 fF (bev_tdata) against the budget's 10 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
+* TT cell leakage after recovery is 53.96 uW, against 50.91 uW in run full-9 (SLVT 3.6% against 3.2%). Where the difference comes from was not studied.
 * The lock's cells figure (100,000) is twice the requirement's estimate, its quantizer corner -65,536 cannot occur with 16-bit operands, and it gives the stream ports no shift-mode budget; these are listed, not changed.
 
 ## Building and testing
@@ -71,6 +71,6 @@ The test command is `bash .ci/run`, which runs `make ci`: the assertion bench, `
 | `make route`, `make views` | the back-end stages through GDS, and the hand-off views in `build/views/` |
 | `make signoff` | rebuilds everything from the RTL through the views, then the full `signoff` run in both modes and the own checks; `RECORD=1` renews `runs/signoff.csv` |
 
-`build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes. A flow gate (global route within 20 ps of setup, no routing violation left) writes `reports/STAGE.gate.txt` and lets the flow go on to GDS; `FLOW_GATE=strict` stops on a miss instead. `make ECO_REROUTE=1` lets the ECO stage route again the nets that detailed routing left with violations and add cells for slew misses (off by default). `make check-views` compares the hand-off views with the outline and port budgets.
+`build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes. A flow gate (global route within 20 ps of setup, no routing violation left) writes `reports/STAGE.gate.txt` and lets the flow go on to GDS; `FLOW_GATE=strict` stops on a miss instead. The ECO stage routes again the nets that detailed routing left with violations and the nets of cells that it added or sized for slew and setup misses; `make ECO_REROUTE=0` keeps it to Vt twins. `make check-views` compares the hand-off views with the outline and port budgets.
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, and `rumur` for the protocol models.

@@ -1,10 +1,10 @@
 # Hand-off views
 
 The views in this folder are generated files. `make views` writes them to `build/views/` from the final database
-(`build/flow/6_final.odb`) and its extraction, and the committed LEF, Liberty models and views SDC are copied here from
-run full-9 (a fresh clone of commit c72f921, from the Vt stages on at 9ae1ccb). The LEF and the views SDC are the same
-as in runs full-6 and full-7. Do not edit them. `signoff run` rebuilds them and compares each with the
-copy here (`[[rebuilt]]`), so a committed view that no longer matches the layout fails sign-off.
+(`build/flow/6_final.odb`) and its extraction, and the committed LEF, Liberty models and views SDC are those of run
+full-13 (a fresh clone of commit 5331c4c). The LEF and the views SDC are the same as in runs full-6, full-7 and full-9,
+and the Liberty models changed with run full-13's layout. Do not edit them. `signoff run` rebuilds them and compares
+each with the copy here (`[[rebuilt]]`), so a committed view that no longer matches the layout fails sign-off.
 
 | File | What it is | How it is made |
 |---|---|---|
@@ -24,9 +24,9 @@ GDS or parasitics.
 
 | File | What it is |
 |---|---|
-| `upupa_rvb.gds` | layout, the final DEF merged with the standard-cell layouts by KLayout (132 MB in run full-9). The platform's fakeram macros have no layout and stand in it as empty cells |
+| `upupa_rvb.gds` | layout, the final DEF merged with the standard-cell layouts by KLayout (132 MB in run full-13). The platform's fakeram macros have no layout and stand in it as empty cells |
 | `upupa_rvb.v` | final netlist without fill and tap cells (`write_verilog -remove_cells`) |
-| `upupa_rvb.slow.spef`, `upupa_rvb.fast.spef` | extracted parasitics at each corner (149 MB each in run full-9). ASAP7 has one set of extraction rules, so the two files are the same |
+| `upupa_rvb.slow.spef`, `upupa_rvb.fast.spef` | extracted parasitics at each corner (150 MB each in run full-13). ASAP7 has one set of extraction rules, so the two files are the same |
 | `upupa_rvb.func.sdc`, `upupa_rvb.shift.sdc` | the constraints of each mode, as in `constraints/` |
 
 ## Limits of these views
@@ -38,6 +38,6 @@ GDS or parasitics.
 * The models give the late clock-to-output only, so hold at the neighbours' inputs is not in them.
 * `scripts/view_table.py` compares the views in a build folder with the outline, the pin sides and the port budgets.
 
-These views come from a signed-off layout: `signoff run` at commit 20128f9 gave SIGNOFF PASS in both modes, its
-rebuilt check finding each committed view equal to the one it rebuilt (run record *Second closure pass: port registers,
-the strap pair and the RVT rounds*, section *Run of record*).
+These views come from a signed-off layout. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes,
+and its rebuilt check found each of the four committed views equal to the one it rebuilt (run record *Third closure
+pass: setup sizing in the ECO stage, port leaves left as built*, section *Run full-13*).
