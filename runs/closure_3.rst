@@ -95,7 +95,13 @@ Egress load held, slow view    14.0 fF (bev_tdata)   27.9 fF (bev_tkeep)
 ============================== ===================== =====================
 
 Run ``full-13`` is the run of record. Its views and ``runs/signoff.csv`` are committed, and ``doc/images/routed.png``
-and ``runs/images/full-13_congestion.png`` are its pictures.
+and ``runs/images/full-13_congestion.png`` are its pictures. With those and the documents committed (c19e72e, whose
+flow files equal those of 5331c4c), ``make signoff`` ran again in ``full-13``'s build folder. It rebuilt no stage, ran
+sign-off and the project's checks, and gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upupa_rvb: 31 passed; not applicable: frozen, antenna, levels
 
 Not done or not checked
 -----------------------

@@ -6,7 +6,7 @@ Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lida
 
 *Routed layout of run full-13, drawn by `flow/picture.py` from `make route`: SRAM macros (blue) with their pin channels (hatched) at both ends of the strip, standard cells (grey) in the centre, pins in red (ingress on the north edge, egress on the south edge, clock, reset and scan on the west edge).*
 
-**Status: SIGNOFF PASS, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
+**Status: SIGNOFF PASS, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. With its figures and these documents committed (c19e72e), `make signoff` in the same build folder rebuilt nothing and gave **SIGNOFF PASS** again (31 passed, the record check comparing `runs/signoff.csv` item by item), every project check passing. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
 
 ## RTL freeze
 
@@ -53,6 +53,7 @@ Open and weak points:
 * The worst signal slew is 0.3198 ns against 0.32 ns, setup +3.3 ps and hold at FF +2.7 ps, so a small change of the layout can break any of them.
 * The ECO reroute is on by default. On run full-7's database it once opened the clock trunk (trial eco-5), and that cause was not found; only sign-off's LVS would show such an open. A reroute that leaves more routing violations than it found is refused, and the stage then keeps the Vt twins only.
 * In the slow view the egress outputs meet their budget up to 27.9 fF (bev_tkeep) and 31.4 fF (bev_tdata) against the budget's 10 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
+* Leakage recovery started from the database after the Vt repair at -2.1 ps of setup, not from a timing-clean one, and kept -2.1 ps as its limit; the ECO stage closed the path afterwards.
 * TT cell leakage after recovery is 53.96 uW, against 50.91 uW in run full-9 (SLVT 3.6% against 3.2%). Where the difference comes from was not studied.
 * The lock's cells figure (100,000) is twice the requirement's estimate, its quantizer corner -65,536 cannot occur with 16-bit operands, and it gives the stream ports no shift-mode budget; these are listed, not changed.
 
