@@ -3,7 +3,7 @@ Upupa-RVB integration notes
 
 Upupa-RVB is the range-view to bird's-eye-view scatter block of the lidar fusion SoC. It is a hard macro, ``upupa_rvb``, hardened flat on ASAP7 at 1.125 GHz (889 ps) with eight SRAM macros, and the SoC places two instances of it, one per sensor cluster. These notes give what the SoC team needs to place, connect, clock, reset, test and power it. The behaviour at the ports is specified in *Upupa-RVB interface*, and the budgets are derived in *Upupa-RVB specification*.
 
-Every figure here comes from run full-13 unless it is marked otherwise. That run was ``make signoff RECORD=1`` from a fresh clone with an empty build folder, and the checkout did not change while it ran. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes. Its flow differs from that of run full-9, the previous run of record, in two ways. The clock-tree stage leaves the port registers' clock leaves as built, and the ECO stage sized two cells on the one setup miss that the Vt twins left. The tables below are regenerated from the run's build folder by one command.
+These notes describe release 1.1, the first signed-off hand-off, whose layout is that of run full-13. Every figure here comes from run full-13 unless it is marked otherwise. That run was ``make signoff RECORD=1`` from a fresh clone with an empty build folder, and the checkout did not change while it ran. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes. Its flow differs from that of run full-9, the previous run of record, in two ways. The clock-tree stage leaves the port registers' clock leaves as built, and the ECO stage sized two cells on the one setup miss that the Vt twins left. The tables below are regenerated from the run's build folder by one command.
 
 The SRAM macros have timing and power views at the typical corner only. A figure that rests on them is marked as an estimate.
 
@@ -130,7 +130,7 @@ Hand-off views
 
 ``make views`` writes every view to ``build/views/`` from the final database. The LEF, the two Liberty models and the views' SDC are committed in ``views/``, and sign-off rebuilds them and compares them with the committed copies. The others are built only.
 
-The committed views are those of run full-13. Sign-off at commit 5331c4c (run full-13) rebuilt all four and found each identical to the committed copy. The LEF and the views' SDC did not change from runs full-9 and full-7, and both Liberty models did.
+The committed views are those of release 1.1, made by run full-13. Sign-off at commit 5331c4c (run full-13) rebuilt all four and found each identical to the committed copy. The LEF and the views' SDC did not change from runs full-9 and full-7, and both Liberty models did.
 
 ======================================== ========= ==================================================================
 View                                     Kept      Made by

@@ -3,7 +3,7 @@ Vt mix and leakage
 
 Upupa-RVB uses the three threshold-voltage flavours of the ASAP7 library. The specification sets the mix: SLVT on at most
 35% of the standard cells, RVT on at least 30%, LVT on the rest, with every timing check met after leakage recovery.
-This note gives the mix and the leakage of run ``full-13``, the run of record (run record *Third closure pass: setup
+This note gives the mix and the leakage of release 1.1, whose layout is that of run ``full-13``, the run of record (run record *Third closure pass: setup
 sizing in the ECO stage, port leaves left as built*, section *Run full-13*). That run was ``make signoff RECORD=1`` from
 a fresh clone of commit 5331c4c with an empty build folder, and the checkout did not change while it ran.
 

@@ -6,7 +6,18 @@ Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lida
 
 *Routed layout of run full-13, drawn by `flow/picture.py` from `make route`: SRAM macros (blue) with their pin channels (hatched) at both ends of the strip, standard cells (grey) in the centre, pins in red (ingress on the north edge, egress on the south edge, clock, reset and scan on the west edge).*
 
-**Status: SIGNOFF PASS, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. With its figures and these documents committed (c19e72e), `make signoff` in the same build folder rebuilt nothing and gave **SIGNOFF PASS** again (31 passed, the record check comparing `runs/signoff.csv` item by item), every project check passing. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
+## Releases
+
+| Release | Commit | Run | Verdict | Open items |
+|---|---|---|---|---|
+| 1.1 | the release commit, named in `runs/release.rst` once its release run is recorded | full-13 | SIGNOFF PASS (run full-13; the release run is recorded in `runs/release.rst`) | none |
+| 1.0 | 41295cb | full-7 | SIGNOFF OPEN (`signoff run --release`: SIGNOFF FAIL) | routing, lvs, clocks, electrical |
+
+Release 1.1 is the first signed-off hand-off: the layout and views of run full-13 with no flow, constraint or RTL change. The release notes, with what changed from 1.0 to 1.1 stage by stage, are in `runs/release.rst`.
+
+## Status
+
+**Status: SIGNOFF PASS, release 1.1, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. With its figures and these documents committed (c19e72e), `make signoff` in the same build folder rebuilt nothing and gave **SIGNOFF PASS** again (31 passed, the record check comparing `runs/signoff.csv` item by item), every project check passing. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
 
 ## RTL freeze
 
@@ -14,7 +25,7 @@ The RTL is frozen at commit e5d78b5 (`WINDOW_DEPTH` 6, 53,515 cells at synthesis
 
 ## Targets and results
 
-Figures from run full-13; sign-off figures from its `signoff run` (`runs/signoff.csv`).
+Figures of release 1.1, from run full-13; sign-off figures from its `signoff run` (`runs/signoff.csv`). A figure from another run names it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,7 +56,7 @@ Closed:
 * Python reference model and case generator, and the self-checking testbench of twelve runs; all pass on the RTL, with every RTL assertion live in `make bench-assert`, and on the synthesized and the final netlist (`signoff` gatesim).
 * Full RTL of every unit, frozen at e5d78b5; lines 100% and branches 99.6% covered, mutants 28 of 30 and 20 of 20.
 * Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves (the port registers' leaves left as built) and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage (Vt twins, then sized drivers or buffers with the touched nets routed again), final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
-* Sign-off: the `signoff run` of run full-13 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
+* Sign-off and release 1.1: the `signoff run` of run full-13 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
 * The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (latest port register 324.0 ps, port registers within 5% of the period of the mean, clock-pin slew at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
 
 Open and weak points:

@@ -1,8 +1,8 @@
 # Hand-off views
 
 The views in this folder are generated files. `make views` writes them to `build/views/` from the final database
-(`build/flow/6_final.odb`) and its extraction, and the committed LEF, Liberty models and views SDC are those of run
-full-13 (a fresh clone of commit 5331c4c). The LEF and the views SDC are the same as in runs full-6, full-7 and full-9,
+(`build/flow/6_final.odb`) and its extraction, and the committed LEF, Liberty models and views SDC are those of release
+1.1, made by run full-13 (a fresh clone of commit 5331c4c). The LEF and the views SDC are the same as in runs full-6, full-7 and full-9,
 and the Liberty models changed with run full-13's layout. Do not edit them. `signoff run` rebuilds them and compares
 each with the copy here (`[[rebuilt]]`), so a committed view that no longer matches the layout fails sign-off.
 
@@ -38,6 +38,6 @@ GDS or parasitics.
 * The models give the late clock-to-output only, so hold at the neighbours' inputs is not in them.
 * `scripts/view_table.py` compares the views in a build folder with the outline, the pin sides and the port budgets.
 
-These views come from a signed-off layout. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes,
+These views are release 1.1 and come from a signed-off layout. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes,
 and its rebuilt check found each of the four committed views equal to the one it rebuilt (run record *Third closure
 pass: setup sizing in the ECO stage, port leaves left as built*, section *Run full-13*).
