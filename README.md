@@ -10,7 +10,7 @@ Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lida
 
 | Release | Commit | Run | Verdict | Open items |
 |---|---|---|---|---|
-| 1.1 | the release commit, named in `runs/release.rst` once its release run is recorded | full-13 | SIGNOFF PASS (run full-13; the release run is recorded in `runs/release.rst`) | none |
+| 1.1 | 255735a | full-13 | SIGNOFF PASS (`make signoff` and `signoff run --release` at 255735a in run full-13's build folder) | none |
 | 1.0 | 41295cb | full-7 | SIGNOFF OPEN (`signoff run --release`: SIGNOFF FAIL) | routing, lvs, clocks, electrical |
 
 Release 1.1 is the first signed-off hand-off: the layout and views of run full-13 with no flow, constraint or RTL change. The release notes, with what changed from 1.0 to 1.1 stage by stage, are in `runs/release.rst`.
