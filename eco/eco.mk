@@ -1,0 +1,101 @@
+# HOLD ECO ON THE RELEASED DATABASE
+
+# The ECO starts from the final database of the frozen design (build/flow/6_final.odb) and writes its own final
+# database, GDS and views under build/eco, named as the flow names them, so that every project check runs on either.
+ECO_DIR := build/eco
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_COMMON = flow/common.tcl flow/vt_common.tcl flow/gate.tcl $(ECO_FLOW)/libraries.tcl constraints/upupa_rvb.func.sdc \
+	constraints/upupa_rvb.flow.sdc
+
+.PHONY: eco eco-views check-wire-guard-fault
+
+$(ECO_FLOW)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/libraries.tcl $(ECO_FLOW)/reports/scan_chains.txt: $(ECO_FLOW)/%: $(FLOW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# HOLD BUFFERS AND TWINS
+
+# The release's last routing report gives the violations that the ECO's reroute may not exceed.
+$(FLOW_DIR)/reports/5_4_eco.eco.txt: $(FLOW_DIR)/5_4_eco.odb
+
+$(ECO_FLOW)/stamps/7_1_hold.sum: eco/hold.tcl eco/wire_guard.tcl $(ECO_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef \
+	$(FLOW_DIR)/reports/5_4_eco.eco.txt
+
+$(ECO_FLOW)/7_1_hold.odb: $(ECO_FLOW)/stamps/7_1_hold.sum
+	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
+	found=$$(sed -n 's/^left .* \([0-9][0-9]*\) routing violations$$/\1/p' $(FLOW_DIR)/reports/5_4_eco.eco.txt); \
+	test -n "$$found" || { echo "no routing violation count in $(FLOW_DIR)/reports/5_4_eco.eco.txt"; exit 1; }; \
+	FLOW_DIR=$(ECO_FLOW) STAGE_INPUT=$(FLOW_DIR)/6_final.odb STAGE_OUTPUT=$@ STAGE_NAME=7_1_hold \
+		EXTRACT_SPEF=$(FLOW_DIR)/6_final.slow.spef ECO_FOUND_VIOLATIONS=$$found \
+		openroad -exit -no_splash -threads 8 eco/hold.tcl 2>&1 | tee $(ECO_FLOW)/logs/7_1_hold.log; test $${PIPESTATUS[0]} -eq 0
+
+# FINAL
+
+$(ECO_FLOW)/stamps/6_final.sum: flow/final.tcl flow/extract.tcl $(ECO_COMMON) $(ECO_FLOW)/7_1_hold.odb
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/stamps/6_final.sum
+	FLOW_DIR=$(ECO_FLOW) STAGE_INPUT=$(ECO_FLOW)/7_1_hold.odb EXTRACT_SPEF=$(ECO_FLOW)/6_final.slow.spef \
+		$(OPENROAD_RUN) flow/extract.tcl > $(ECO_FLOW)/logs/6_final.slow.spef.log 2>&1
+	cp $(ECO_FLOW)/6_final.slow.spef $(ECO_FLOW)/6_final.fast.spef
+	FLOW_DIR=$(ECO_FLOW) STAGE_INPUT=$(ECO_FLOW)/7_1_hold.odb STAGE_OUTPUT=$@ STAGE_NAME=6_final \
+		EXTRACT_SPEF=$(ECO_FLOW)/6_final.slow.spef \
+		$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.slow.spef $(ECO_FLOW)/6_final.fast.spef: $(ECO_FLOW)/6_final.odb
+
+$(ECO_FLOW)/stamps/6_final_gds.sum: flow/check_gds.py $(ECO_FLOW)/6_final.odb
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/stamps/6_final_gds.sum
+	mkdir -p $(ECO_FLOW)/stream
+	rm -f $(ECO_FLOW)/6_final.new.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(ECO_FLOW)/stream/asap7.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_FLOW)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=upupa_rvb -rd in_def=$(ECO_FLOW)/6_final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(ECO_FLOW)/6_final.new.gds -rd tech_file=$(ECO_FLOW)/stream/asap7.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/6_final_gds.log 2>&1
+	$(PYTHON_EXE) flow/check_gds.py $(ECO_FLOW)/6_final.new.gds $(ECO_FLOW)/6_final.def 2>&1 | tee -a $(ECO_FLOW)/logs/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+	mv $(ECO_FLOW)/6_final.new.gds $@
+
+# VIEWS
+
+$(ECO_FLOW)/stamps/views.sum: flow/views.tcl $(ECO_COMMON) $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds \
+	constraints/upupa_rvb.shift.sdc
+
+$(ECO_VIEWS)/upupa_rvb.lef: $(ECO_FLOW)/stamps/views.sum
+	mkdir -p $(ECO_VIEWS)
+	for corner in slow fast; do \
+		FLOW_DIR=$(ECO_FLOW) STAGE_INPUT=$(ECO_FLOW)/6_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(ECO_VIEWS) \
+			EXTRACT_SPEF=$(ECO_FLOW)/6_final.$$corner.spef \
+			$(OPENROAD_RUN) flow/views.tcl > $(ECO_FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)/upupa_rvb.gds
+	cp $(ECO_FLOW)/6_final.v $(ECO_VIEWS)/upupa_rvb.v
+	cp $(ECO_FLOW)/6_final.slow.spef $(ECO_VIEWS)/upupa_rvb.slow.spef
+	cp $(ECO_FLOW)/6_final.fast.spef $(ECO_VIEWS)/upupa_rvb.fast.spef
+	cp constraints/upupa_rvb.func.sdc constraints/upupa_rvb.shift.sdc $(ECO_VIEWS)/
+	test -s $(ECO_VIEWS)/upupa_rvb_slow.lib && test -s $(ECO_VIEWS)/upupa_rvb_fast.lib && test -s $@
+
+eco-views: $(ECO_VIEWS)/upupa_rvb.lef
+
+eco: $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)/upupa_rvb.lef $(ECO_FLOW)/reports/scan_chains.txt
+
+# CHECKS ON THE ECO LAYOUT
+
+# The project's checks read the ECO's database, netlist, views and scan chains through the same variables.
+ECO_CHECKS = FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_DIR)/checks FOUR_STATE_NETLIST=$(ECO_FLOW)/6_final.v
+
+# The faulty copy takes the wire off the clock trunk's first net after the snapshot. The guard must name it.
+check-wire-guard-fault: $(ECO_FLOW)/6_final.odb
+	mkdir -p $(ECO_DIR)/checks
+	! CHECK_DATABASE=$(ECO_FLOW)/6_final.odb GUARD_REPORT=$(ECO_DIR)/checks/wire_guard_fault.txt \
+		openroad -exit -no_splash -threads 4 eco/wire_guard_fault.tcl > $(ECO_DIR)/checks/wire_guard_fault.log 2>&1
+	grep -q '^unrouted clknet_port' $(ECO_DIR)/checks/wire_guard_fault.txt
+	grep -q '^WIRE GUARD FAIL' $(ECO_DIR)/checks/wire_guard_fault.txt
+	@echo "wire_guard rejected the database whose clock trunk lost its wire"
