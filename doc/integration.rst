@@ -3,7 +3,7 @@ Upupa-RVB integration notes
 
 Upupa-RVB is the range-view to bird's-eye-view scatter block of the lidar fusion SoC. It is a hard macro, ``upupa_rvb``, hardened flat on ASAP7 at 1.125 GHz (889 ps) with eight SRAM macros, and the SoC places two instances of it, one per sensor cluster. These notes give what the SoC team needs to place, connect, clock, reset, test and power it. The behaviour at the ports is specified in *Upupa-RVB interface*, and the budgets are derived in *Upupa-RVB specification*.
 
-These notes describe release 1.1, the first signed-off hand-off, whose layout is that of run full-13. Every figure here comes from run full-13 unless it is marked otherwise. That run was ``make signoff RECORD=1`` from a fresh clone with an empty build folder, and the checkout did not change while it ran. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes. Its flow differs from that of run full-9, the previous run of record, in two ways. The clock-tree stage leaves the port registers' clock leaves as built, and the ECO stage sized two cells on the one setup miss that the Vt twins left. The tables below are regenerated from the run's build folder by one command.
+These notes describe release 1.2: the layout of release 1.1 (run full-13) with a hold ECO on its final database, signed off in run full-14. Every figure here comes from run full-13 unless it is marked otherwise, and the figures that the ECO moved are given for release 1.2 from run full-14. That run was ``make signoff RECORD=1`` from a fresh clone with an empty build folder, and the checkout did not change while it ran. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes. Its flow differs from that of run full-9, the previous run of record, in two ways. The clock-tree stage leaves the port registers' clock leaves as built, and the ECO stage sized two cells on the one setup miss that the Vt twins left. The tables below are regenerated from the run's build folder by one command.
 
 The SRAM macros have timing and power views at the typical corner only. A figure that rests on them is marked as an estimate.
 
@@ -64,6 +64,22 @@ The port-register range is from our clock report (``make check-clock``), and the
 * The port budgets count from the mean clock arrival. The neighbours' port registers must therefore see the clock at 317.1 ps at SS (242.3 ps at TT, 200.7 ps at FF) from the same source edge, within their own skew. This is the figure the SoC's clock tree must match.
 * The specification allows at most 350 ps at SS at the port registers. The latest is ``u_scatter.u_occupancy.rows[30].bits_q[4]`` at 324.0 ps, 26.0 ps inside. In run full-9, whose tree split the port registers' leaves, the latest was ``u_egress.bev_tdata[104]`` at 349.8 ps.
 * Clock-pin slew at the registers is 54.0 ps at TT in sign-off (52.1 ps in our clock report), within the specification's 60 ps.
+* In release 1.2 the ECO's reroute moved the access of the clock port buffer's output, and every arrival fell by about 1.4 ps. Sign-off's mean is 315.7 ps at SS (241.1 ps at TT, 199.6 ps at FF), the port-register skew stays 20.7, 18.2 and 17.1 ps, and the latest port register is at 322.5 ps at SS in our clock report.
+
+Hold inside the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The SoC times the two instances flat, with its own clock entry in place of the SDC's driving cell, and flat timing of an ASAP7 block inside its parent has read the block's internal hold 4 to 6 ps worse than the block alone. Release 1.2 therefore leaves at least 6 ps of hold inside the block at every corner, and sign-off (run full-14) finds:
+
+====== ============ ============ ===============================================
+Corner Release 1.1  Release 1.2  Worst endpoint in release 1.2
+====== ============ ============ ===============================================
+SS     +28.4 ps     +28.4 ps     ``u_scatter.u_window1.entries[0].data[8]/SI``
+TT     +16.6 ps     +19.4 ps     ``u_feature_fetch.skid_count[0]/SI``
+FF     +2.7 ps      +9.95 ps     ``u_quantizer0.column[2]/D``
+====== ============ ============ ===============================================
+
+The same figures hold in the shift mode. In release 1.2 the SoC's flat timing therefore has about 3.9 ps of hold left at FF after the 6 ps allowance. The SoC's own netlist was not timed with the block, so that allowance is not measured here. Release 1.1 would not keep hold in flat timing by this allowance.
 
 Port budgets
 ------------
@@ -130,7 +146,7 @@ Hand-off views
 
 ``make views`` writes every view to ``build/views/`` from the final database. The LEF, the two Liberty models and the views' SDC are committed in ``views/``, and sign-off rebuilds them and compares them with the committed copies. The others are built only.
 
-The committed views are those of release 1.1, made by run full-13. Sign-off at commit 5331c4c (run full-13) rebuilt all four and found each identical to the committed copy. The LEF and the views' SDC did not change from runs full-9 and full-7, and both Liberty models did.
+Release 1.2's views are written the same way by ``make eco`` from the hold ECO's database into ``build/eco/views/`` and committed in ``eco/views/``, where the ECO's sign-off configuration rebuilds and compares them. Its LEF and views SDC equal release 1.1's, and its Liberty models differ from release 1.1's by at most 1.6 ps. The views in ``views/`` are those of release 1.1, made by run full-13. Sign-off at commit 5331c4c (run full-13) rebuilt all four and found each identical to the committed copy. The LEF and the views' SDC did not change from runs full-9 and full-7, and both Liberty models did.
 
 ======================================== ========= ==================================================================
 View                                     Kept      Made by
@@ -150,7 +166,7 @@ A model written with both corners loaded took the slow clock-to-output at the fa
 View tables
 -----------
 
-The tables of this section were generated by ``scripts/view_table.py`` on the build folder of run full-13 (``python3 scripts/view_table.py BUILD``, where BUILD holds ``views/``, ``flow/6_final.def``, ``flow/libraries.tcl`` and ``checks/clock_report.txt``). They compare the LEF with the outline and the pin rule, and the Liberty models with the specification's port budgets at the load and input slew that the budgets assume and at the port-register insertion of the clock report. The script fails on any miss and on anything it cannot read.
+The tables of this section were generated by ``scripts/view_table.py`` on the hold ECO's folder of release 1.2 (``python3 scripts/view_table.py build/eco``, which holds ``views/``, ``flow/6_final.def``, ``flow/libraries.tcl`` and ``checks/clock_report.txt`` of the ECO's layout), from trial hold-3, whose views run full-14 rebuilt equal. They compare the LEF with the outline and the pin rule, and the Liberty models with the specification's port budgets at the load and input slew that the budgets assume and at the port-register insertion of the clock report. The script fails on any miss and on anything it cannot read.
 
 The budgets assume 10 fF on every output (``set_load`` in the SDC) and a BUFx2_ASAP7_75t_R driving every input (``set_driving_cell``). Neither SDC gives clk an input transition, and the views SDC gives it no driving cell either. The script reads the models as follows.
 
@@ -189,62 +205,62 @@ M5    444         north, south
 M9                             VDD 16 shapes, VSS 16 shapes
 ===== =========== ============ ============================
 
-Port timing of the slow view (views/upupa_rvb_slow.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 296.4 to 324.0 ps (func_ss in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
+Port timing of the slow view (views/upupa_rvb_slow.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 294.9 to 322.5 ps (func_ss in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
 
 ========== ==== ===== =============== ==== ========================= =========== ===== ====== ======= ======
 Group      Pins Mode  Check           Load Data slew                 Clock slew  Model Needed Allowed Margin
 ========== ==== ===== =============== ==== ========================= =========== ===== ====== ======= ======
-rv_tdata   128  func  setup                12.0 to 61.4, not indexed not indexed -73.8 250.2  502.0   251.8
-rv_tdata   128  func  hold                 12.0 to 61.4, not indexed not indexed 169.8 177.8  296.4   118.6
-rv_tkeep   16   func  setup                14.2 to 23.9, not indexed not indexed -77.7 246.3  502.0   255.7
-rv_tkeep   16   func  hold                 14.2 to 23.9, not indexed not indexed 151.3 159.3  296.4   137.1
-rv_tlast   1    func  setup                14.7 to 16.4, not indexed not indexed 101.7 425.7  502.0   76.3
-rv_tlast   1    func  hold                 14.7 to 16.4, not indexed not indexed 141.6 149.6  296.4   146.8
-rv_tready  1    func  clock-to-output 10.0                           not indexed 569.5 273.1  502.0   228.9
-rv_tuser   3    func  setup                13.6 to 23.8, not indexed not indexed 113.3 437.3  502.0   64.7
-rv_tuser   3    func  hold                 13.6 to 23.8, not indexed not indexed 146.9 154.9  296.4   141.5
-rv_tvalid  1    func  setup                13.3 to 14.4, not indexed not indexed 99.5  423.5  502.0   78.5
-rv_tvalid  1    func  hold                 13.3 to 14.4, not indexed not indexed 142.4 150.4  296.4   146.0
-bev_tdata  256  func  clock-to-output 10.0                           not indexed 690.0 393.6  462.0   68.4
-bev_tkeep  32   func  clock-to-output 10.0                           not indexed 707.9 411.5  462.0   50.5
-bev_tlast  1    func  clock-to-output 10.0                           not indexed 674.6 378.2  462.0   83.8
-bev_tready 1    func  setup                13.0 to 14.0, not indexed not indexed 87.3  411.3  462.0   50.7
-bev_tready 1    func  hold                 13.0 to 14.0, not indexed not indexed 150.9 158.9  296.4   137.5
-bev_tuser  3    func  clock-to-output 10.0                           not indexed 675.9 379.5  462.0   82.5
-bev_tvalid 1    func  clock-to-output 10.0                           not indexed 692.0 395.6  462.0   66.4
-rst_n      1    func  setup                13.7 to 15.0, not indexed not indexed 83.4  407.4  462.0   54.6
-rst_n      1    func  hold                 13.7 to 15.0, not indexed not indexed 81.6  89.6   296.4   206.8
-scan_in    8    shift setup                11.2 to 12.1, not indexed not indexed -84.2 239.8  7973.0  7733.2
-scan_in    8    shift hold                 11.2 to 12.1, not indexed not indexed 174.7 182.7  296.4   113.7
+rv_tdata   128  func  setup                12.0 to 61.4, not indexed not indexed -72.3 250.2  502.0   251.8
+rv_tdata   128  func  hold                 12.0 to 61.4, not indexed not indexed 168.3 176.3  294.9   118.6
+rv_tkeep   16   func  setup                14.2 to 23.9, not indexed not indexed -76.3 246.2  502.0   255.8
+rv_tkeep   16   func  hold                 14.2 to 23.9, not indexed not indexed 149.8 157.8  294.9   137.1
+rv_tlast   1    func  setup                14.7 to 16.4, not indexed not indexed 102.1 424.6  502.0   77.4
+rv_tlast   1    func  hold                 14.7 to 16.4, not indexed not indexed 140.1 148.1  294.9   146.8
+rv_tready  1    func  clock-to-output 10.0                           not indexed 569.1 274.2  502.0   227.8
+rv_tuser   3    func  setup                13.6 to 23.8, not indexed not indexed 113.7 436.2  502.0   65.8
+rv_tuser   3    func  hold                 13.6 to 23.8, not indexed not indexed 145.5 153.5  294.9   141.4
+rv_tvalid  1    func  setup                13.3 to 14.4, not indexed not indexed 100.0 422.5  502.0   79.5
+rv_tvalid  1    func  hold                 13.3 to 14.4, not indexed not indexed 142.0 150.0  294.9   144.9
+bev_tdata  256  func  clock-to-output 10.0                           not indexed 688.5 393.6  462.0   68.4
+bev_tkeep  32   func  clock-to-output 10.0                           not indexed 706.5 411.6  462.0   50.4
+bev_tlast  1    func  clock-to-output 10.0                           not indexed 673.1 378.2  462.0   83.8
+bev_tready 1    func  setup                13.0 to 14.0, not indexed not indexed 88.8  411.3  462.0   50.7
+bev_tready 1    func  hold                 13.0 to 14.0, not indexed not indexed 150.5 158.5  294.9   136.4
+bev_tuser  3    func  clock-to-output 10.0                           not indexed 674.4 379.5  462.0   82.5
+bev_tvalid 1    func  clock-to-output 10.0                           not indexed 691.6 396.7  462.0   65.3
+rst_n      1    func  setup                13.7 to 15.0, not indexed not indexed 83.8  406.3  462.0   55.7
+rst_n      1    func  hold                 13.7 to 15.0, not indexed not indexed 81.2  89.2   294.9   205.7
+scan_in    8    shift setup                11.2 to 12.1, not indexed not indexed -82.8 239.7  7973.0  7733.3
+scan_in    8    shift hold                 11.2 to 12.1, not indexed not indexed 173.3 181.3  294.9   113.6
 ========== ==== ===== =============== ==== ========================= =========== ===== ====== ======= ======
 
-Port timing of the fast view (views/upupa_rvb_fast.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 177.0 to 200.8 ps (func_ff in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
+Port timing of the fast view (views/upupa_rvb_fast.lib, ps). Model is the group's worst value over its pins and both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one the model was written at. The port registers' insertion is 175.8 to 199.6 ps (func_ff in checks/clock_report.txt). Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.
 
 ========== ==== ===== =============== ==== ======================== =========== ===== ====== ======= ======
 Group      Pins Mode  Check           Load Data slew                Clock slew  Model Needed Allowed Margin
 ========== ==== ===== =============== ==== ======================== =========== ===== ====== ======= ======
-rv_tdata   128  func  setup                5.7 to 26.5, not indexed not indexed -84.8 116.0  502.0   386.0
-rv_tdata   128  func  hold                 5.7 to 26.5, not indexed not indexed 137.3 145.3  177.0   31.7
-rv_tkeep   16   func  setup                6.7 to 10.8, not indexed not indexed -85.2 115.6  502.0   386.4
-rv_tkeep   16   func  hold                 6.7 to 10.8, not indexed not indexed 126.0 134.0  177.0   43.0
-rv_tlast   1    func  setup                7.0 to 7.7, not indexed  not indexed 8.0   208.8  502.0   293.2
-rv_tlast   1    func  hold                 7.0 to 7.7, not indexed  not indexed 123.7 131.7  177.0   45.3
-rv_tready  1    func  clock-to-output 10.0                          not indexed 312.4 135.4  502.0   366.6
-rv_tuser   3    func  setup                6.4 to 10.8, not indexed not indexed 16.6  217.4  502.0   284.6
-rv_tuser   3    func  hold                 6.4 to 10.8, not indexed not indexed 126.1 134.1  177.0   42.9
-rv_tvalid  1    func  setup                6.3 to 6.8, not indexed  not indexed 15.5  216.3  502.0   285.7
-rv_tvalid  1    func  hold                 6.3 to 6.8, not indexed  not indexed 116.7 124.7  177.0   52.3
-bev_tdata  256  func  clock-to-output 10.0                          not indexed 362.5 185.5  462.0   276.5
-bev_tkeep  32   func  clock-to-output 10.0                          not indexed 371.4 194.4  462.0   267.6
-bev_tlast  1    func  clock-to-output 10.0                          not indexed 368.4 191.4  462.0   270.6
-bev_tready 1    func  setup                6.2 to 6.7, not indexed  not indexed 31.1  231.9  462.0   230.1
-bev_tready 1    func  hold                 6.2 to 6.7, not indexed  not indexed 112.1 120.1  177.0   56.9
-bev_tuser  3    func  clock-to-output 10.0                          not indexed 370.5 193.5  462.0   268.5
-bev_tvalid 1    func  clock-to-output 10.0                          not indexed 377.2 200.2  462.0   261.8
-rst_n      1    func  setup                6.5 to 7.0, not indexed  not indexed 24.9  225.7  462.0   236.3
-rst_n      1    func  hold                 6.5 to 7.0, not indexed  not indexed 62.6  70.6   177.0   106.4
-scan_in    8    shift setup                5.3 to 5.8, not indexed  not indexed -85.8 115.0  7973.0  7858.0
-scan_in    8    shift hold                 5.3 to 5.8, not indexed  not indexed 137.2 145.2  177.0   31.8
+rv_tdata   128  func  setup                5.7 to 26.5, not indexed not indexed -83.6 116.0  502.0   386.0
+rv_tdata   128  func  hold                 5.7 to 26.5, not indexed not indexed 136.2 144.2  175.8   31.6
+rv_tkeep   16   func  setup                6.7 to 10.8, not indexed not indexed -84.1 115.5  502.0   386.5
+rv_tkeep   16   func  hold                 6.7 to 10.8, not indexed not indexed 124.8 132.8  175.8   43.0
+rv_tlast   1    func  setup                7.0 to 7.7, not indexed  not indexed 8.3   207.9  502.0   294.1
+rv_tlast   1    func  hold                 7.0 to 7.7, not indexed  not indexed 122.6 130.6  175.8   45.2
+rv_tready  1    func  clock-to-output 10.0                          not indexed 312.2 136.4  502.0   365.6
+rv_tuser   3    func  setup                6.4 to 10.8, not indexed not indexed 16.9  216.5  502.0   285.5
+rv_tuser   3    func  hold                 6.4 to 10.8, not indexed not indexed 124.9 132.9  175.8   42.9
+rv_tvalid  1    func  setup                6.3 to 6.8, not indexed  not indexed 16.6  216.2  502.0   285.8
+rv_tvalid  1    func  hold                 6.3 to 6.8, not indexed  not indexed 116.4 124.4  175.8   51.4
+bev_tdata  256  func  clock-to-output 10.0                          not indexed 361.3 185.5  462.0   276.5
+bev_tkeep  32   func  clock-to-output 10.0                          not indexed 370.3 194.5  462.0   267.5
+bev_tlast  1    func  clock-to-output 10.0                          not indexed 367.2 191.4  462.0   270.6
+bev_tready 1    func  setup                6.2 to 6.7, not indexed  not indexed 32.3  231.9  462.0   230.1
+bev_tready 1    func  hold                 6.2 to 6.7, not indexed  not indexed 111.9 119.9  175.8   55.9
+bev_tuser  3    func  clock-to-output 10.0                          not indexed 369.4 193.6  462.0   268.4
+bev_tvalid 1    func  clock-to-output 10.0                          not indexed 377.0 201.2  462.0   260.8
+rst_n      1    func  setup                6.5 to 7.0, not indexed  not indexed 25.2  224.8  462.0   237.2
+rst_n      1    func  hold                 6.5 to 7.0, not indexed  not indexed 62.3  70.3   175.8   105.5
+scan_in    8    shift setup                5.3 to 5.8, not indexed  not indexed -85.5 114.1  7973.0  7858.9
+scan_in    8    shift hold                 5.3 to 5.8, not indexed  not indexed 136.0 144.0  175.8   31.8
 ========== ==== ===== =============== ==== ======================== =========== ===== ====== ======= ======
 
 Clock insertion (ps): port registers and all sinks from checks/clock_report.txt (midway between early and late), and the views' clock tree paths on the rising edge.
@@ -252,8 +268,8 @@ Clock insertion (ps): port registers and all sinks from checks/clock_report.txt 
 ======= =========== ========== =========== ========== ======== ========
 Scene   Ports first Ports last Sinks first Sinks last View min View max
 ======= =========== ========== =========== ========== ======== ========
-func_ss 296.4       324.0      264.4       504.7      246.1    499.8
-func_ff 177.0       200.8      162.1       300.1      156.7    306.8
+func_ss 294.9       322.5      262.9       503.2      244.6    498.4
+func_ff 175.8       199.6      160.9       298.9      155.6    305.7
 ======= =========== ========== =========== ========== ======== ========
 
 Clock-to-output against load, for the SoC's egress and rv_tready loads (not a check). Margin is the budget's margin at the table's largest load, and Holds to is the largest load at which the group still meets the budget (fF, ps).
@@ -261,18 +277,18 @@ Clock-to-output against load, for the SoC's egress and rv_tready loads (not a ch
 ==== ========== ============ ====== ===========
 View Group      Largest load Margin Holds to
 ==== ========== ============ ====== ===========
-slow rv_tready  92.2         -34.2  81.5
-slow bev_tdata  92.2         -194.6 31.4
-slow bev_tkeep  92.2         -205.7 27.9
+slow rv_tready  92.2         -35.3  81.1
+slow bev_tdata  92.2         -194.7 31.3
+slow bev_tkeep  92.2         -205.8 27.9
 slow bev_tlast  92.2         -179.4 36.1
 slow bev_tuser  92.2         -180.7 35.7
-slow bev_tvalid 92.2         -196.7 30.7
-fast rv_tready  92.2         258.1  beyond 92.2
-fast bev_tdata  92.2         168.1  beyond 92.2
-fast bev_tkeep  92.2         159.1  beyond 92.2
-fast bev_tlast  92.2         162.2  beyond 92.2
-fast bev_tuser  92.2         161.4  beyond 92.2
-fast bev_tvalid 92.2         154.4  beyond 92.2
+slow bev_tvalid 92.2         -197.8 30.4
+fast rv_tready  92.2         257.2  beyond 92.2
+fast bev_tdata  92.2         168.0  beyond 92.2
+fast bev_tkeep  92.2         159.0  beyond 92.2
+fast bev_tlast  92.2         162.1  beyond 92.2
+fast bev_tuser  92.2         161.3  beyond 92.2
+fast bev_tvalid 92.2         153.5  beyond 92.2
 ==== ========== ============ ====== ===========
 
 Its verdict lines:
@@ -284,36 +300,37 @@ Its verdict lines:
     PASS pin layers: signal pins on M4, M5 (M7 at most), supply pins on M9
     PASS pin sides: 150 north, 294 south, 0 east, 19 west, each as the floorplan rule puts it
     PASS slow view and LEF carry the same 465 pins
-    PASS slow view: clock-to-output of 6 port groups within budget, least margin 50.5 ps at bev_tkeep (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS slow view: hold of 8 port groups within budget, least margin 113.7 ps at scan_in (data slew 11.2 to 61.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: clock-to-output of 6 port groups within budget, least margin 50.4 ps at bev_tkeep (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS slow view: hold of 8 port groups within budget, least margin 113.6 ps at scan_in (data slew 11.2 to 61.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     PASS slow view: setup of 8 port groups within budget, least margin 50.7 ps at bev_tready (data slew 11.2 to 61.4 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     PASS fast view and LEF carry the same 465 pins
-    PASS fast view: clock-to-output of 6 port groups within budget, least margin 261.8 ps at bev_tvalid (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
-    PASS fast view: hold of 8 port groups within budget, least margin 31.7 ps at rv_tdata (data slew 5.3 to 26.5 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: clock-to-output of 6 port groups within budget, least margin 260.8 ps at bev_tvalid (at 10.0 fF, clk slew not a table index, and neither SDC gives clk an input transition)
+    PASS fast view: hold of 8 port groups within budget, least margin 31.6 ps at rv_tdata (data slew 5.3 to 26.5 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     PASS fast view: setup of 8 port groups within budget, least margin 230.1 ps at bev_tready (data slew 5.3 to 26.5 ps from BUFx2_ASAP7_75t_R, which the tables do not index, clk slew not a table index, and neither SDC gives clk an input transition)
     VIEWS PASS
 
-What the tables show in run full-13:
+What the tables show for release 1.2 (release 1.1's figures from run full-13 where they differ):
 
 * The outline, the pin sides and the pin layers match the specification's floorplan, and both models carry the LEF's 465 pins.
-* At the budget's 10 fF every output meets its budget in both views, so the script passes on run full-13. The tightest is bev_tkeep, with 50.5 ps in the slow view, then bev_tvalid with 66.4 ps and bev_tdata with 68.4 ps. In run full-9 bev_tdata and bev_tkeep had 13.0 and 17.4 ps, and in run full-7 75.9 and 76.9 ps.
+* At the budget's 10 fF every output meets its budget in both views, so the script passes on release 1.2 as on run full-13. The tightest is bev_tkeep, with 50.4 ps in the slow view (50.5 ps in release 1.1), then bev_tvalid with 65.3 ps (66.4) and bev_tdata with 68.4 ps. In run full-9 bev_tdata and bev_tkeep had 13.0 and 17.4 ps, and in run full-7 75.9 and 76.9 ps.
 * The leakage recovery took ``u_egress`` to 99.2% RVT in run full-13, against 98.8% in run full-9, so it does not explain the gain over run full-9. Run full-10, whose tree also left the port registers' leaves as built, had 68.8 ps at bev_tdata and 50.9 ps at bev_tkeep in the slow view. We therefore take the egress registers' earlier clock to be the cause. The egress paths were not traced one by one.
-* bev_tready is the tightest input in the slow view, with 50.7 ps at the latest port-register insertion. Sign-off finds +28.9 ps there with the OCV derate, and +18.7 ps at rst_n, whose view margin is 54.6 ps.
-* Hold at the inputs leaves at least 31.7 ps in the fast view (rv_tdata, then scan_in with 31.8 ps). Sign-off finds +17.5 ps at ``scan_in[2]`` at FF with the derate.
+* bev_tready is the tightest input in the slow view, with 50.7 ps at the latest port-register insertion. In run full-13 sign-off found +28.9 ps there with the OCV derate, and +18.7 ps at rst_n, whose view margin is 54.6 ps.
+* Hold at the inputs leaves at least 31.6 ps in the fast view (rv_tdata, then scan_in with 31.8 ps; 31.7 ps in release 1.1). Run full-13's sign-off found +17.5 ps at ``scan_in[2]`` at FF with the derate.
 * The data slews that a BUFx2_ASAP7_75t_R gives at the pins are 11.2 to 61.4 ps at SS and 5.3 to 26.5 ps at FF. The model's constraints already include these slews.
 
 .. note::
 
-   The SoC must keep each egress load within 27.9 fF. In the slow view bev_tkeep meets its budget up to 27.9 fF, bev_tvalid up to 30.7 fF, bev_tdata up to 31.4 fF (14.0 fF in run full-9), and bev_tuser and bev_tlast up to 35.7 and 36.1 fF. At the table's largest load of 92.16 fF bev_tkeep would miss by 205.7 ps. rv_tready meets its budget up to 81.5 fF, and every group in the fast view over the whole table.
+   The SoC must keep each egress load within 27.9 fF. In release 1.2's slow view bev_tkeep meets its budget up to 27.9 fF, bev_tvalid up to 30.4 fF, bev_tdata up to 31.3 fF (31.4 fF in release 1.1, 14.0 fF in run full-9), and bev_tuser and bev_tlast up to 35.7 and 36.1 fF. At the table's largest load of 92.16 fF bev_tkeep would miss by 205.8 ps. rv_tready meets its budget up to 81.1 fF, and every group in the fast view over the whole table.
 
 Open items
 ----------
 
-None in sign-off. The margins that are small enough to watch are the worst signal slew (0.3198 ns against 0.32 ns at SS), setup (+3.3 ps at SS), hold at FF (+2.7 ps in sign-off, where the flow's final report reads +3.6 ps) and the egress load above.
+None in sign-off. The margins that are small enough to watch are the worst signal slew (0.3198 ns against 0.32 ns at SS), setup (+2.6 ps at SS in release 1.2, +3.3 ps in release 1.1), hold at FF in release 1.1 (+2.7 ps; +9.95 ps in release 1.2) and the egress load above.
 
 Not checked
 -----------
 
+* Flat timing of the block inside the SoC, so the hold allowance above rests on the reported difference, not on a measurement.
 * No parent-level placement, routing or DRC of the block was made, in either orientation. Sign-off's DRC deck ran on 72 of the die's 360 windows, on the unmirrored GDS, with the SRAMs as black boxes.
 * Whether the SoC's M9 straps can land on our supply pins without a violation against the LEF's M9 obstruction, which covers the whole block.
 * The neighbours' own insertion, pin places and loads. The budgets hold only if the neighbours match the mean arrival above.

@@ -91,8 +91,11 @@ eco: $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)/upupa_rvb.lef $(ECO_FLOW)/reports/scan
 # The project's checks read the ECO's database, netlist, views and scan chains through the same variables.
 ECO_CHECKS = FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_DIR)/checks FOUR_STATE_NETLIST=$(ECO_FLOW)/6_final.v
 
-# The faulty copy takes the wire off the clock trunk's first net after the snapshot. The guard must name it.
-check-wire-guard-fault: $(ECO_FLOW)/6_final.odb
+# The faulty copy takes the wire off the clock trunk's first net after the snapshot. The guard must name it. The target
+# names no file as a prerequisite, since the checks run with FLOW_DIR set to the ECO's folder, where the flow's rules
+# would build the whole design again.
+check-wire-guard-fault:
+	test -s $(ECO_FLOW)/6_final.odb
 	mkdir -p $(ECO_DIR)/checks
 	! CHECK_DATABASE=$(ECO_FLOW)/6_final.odb GUARD_REPORT=$(ECO_DIR)/checks/wire_guard_fault.txt \
 		openroad -exit -no_splash -threads 4 eco/wire_guard_fault.tcl > $(ECO_DIR)/checks/wire_guard_fault.log 2>&1

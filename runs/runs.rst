@@ -33,6 +33,8 @@ full-11   9a8a3f3  GDS, views      +3.2     0          +12.1 / +2.4     0       
 full-12   b5d64e4  GDS, sign-off   +3.2     0          +12.1 / +3.4     0         0     8,686, 58.0%
 eco-6     7406067  GDS, sign-off   +3.3     0          +28.4 / +2.7     0         0     8,688, 58.1%
 full-13   5331c4c  GDS, sign-off   +3.3     0          +28.4 / +2.7     0         0     8,688, 58.1%
+hold-1    (eco)    hold ECO, s-o   +3.3     0          +28.4 / +7.4     n/a       0     8,688, 58.1%
+hold-3    90560bb  hold ECO, s-o   +2.6     0          +28.4 / +10.0    n/a       0     8,689, 58.1%
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -43,7 +45,8 @@ Records:
 * ``second_pass.rst``: fresh-clone runs ``full-3`` to ``full-6``, the trials ``leaf-1`` (clock leaves and placement density, to global route), ``vt-1`` (Vt repair on the routed database of ``full-2``) and ``eco-1`` (the ECO reroute there).
 * ``closure.rst``: the trials ``leaf-a`` to ``leaf-h`` (clock leaves, port-register latency and scan order, to global route on ``full-6``'s placement), ``vt-3`` and ``eco-2`` to ``eco-5`` (Vt stages and ECO on routed databases) and the closure run ``full-7``.
 * ``closure_2.rst``: the trials ``cts-1``, ``cts-2`` (port registers and their leaves, to global route on ``full-7``'s placement), ``pdn-1`` (the M5 strap pair, to global route) and ``vt-4``, ``vt-5`` (Vt stages on routed databases), and the runs ``full-8`` to ``full-12``.
-* ``closure_3.rst``: the trial ``eco-6`` (setup sizing in the ECO stage, on ``full-10``'s routed database) and the run ``full-13``, the run of record.
+* ``closure_3.rst``: the trial ``eco-6`` (setup sizing in the ECO stage, on ``full-10``'s routed database) and the run ``full-13``, release 1.1.
+* ``hold_eco.rst``: the hold ECO on release 1.1's final database, the trials ``hold-1`` to ``hold-3``, the cause of trial ``eco-5``'s open clock trunk, and the run ``full-14``, release 1.2.
 
 ``full-4``: slack from its sign-off run, after the Vt repair of e2a012c (the path-based version); it ran at the lowest priority beside ``full-6``. ``full-1`` and ``leaf-1``: slack and area are at global route, DRC is the detailed router's count when the stage stopped. ``full-3`` and ``full-6``: as ``full-2``, but slack from the sign-off run (``full-6``: the flow's own extraction read +5.6 ps), with area from the project's utilization check (``full-6`` ran from ebff16e up to detailed routing and from 088dd4b after it) and TNS from the sign-off run (``full-3``: -1.09 ns over 68 endpoints). ``full-2``: slack is extracted at the final database, DRC is the router's count, and area is the sign-off figure without fill (the stage report counts fill: 19,031.8 um2).
 
@@ -52,5 +55,7 @@ Records:
 ``cts-1``, ``cts-2`` and ``pdn-1``: scratch folders with ``full-7``'s build (``pdn-1``: synthesis again, same netlist), figures from the global route stage's report; (grid) marks the strap change before it was committed. ``full-8`` to ``full-10``: fresh clones with empty build folders, slack from their sign-off runs, area from the project's utilization check with taps; ``full-8`` and ``full-9`` were pulled to a later commit during detailed routing (``closure_2.rst``). ``full-11``: fresh clone, figures from its final stage report, since its sign-off run did not finish. ``full-12``: fresh clone of b5d64e4 (the flow files of 20128f9), ``make signoff`` with no change during the run, figures from its sign-off run; it repeated ``full-9`` (``closure_2.rst``).
 
 ``eco-6``: a copy of ``full-10``'s build folder with the ECO stage and everything after it run again at the flow files of 7406067, figures from its sign-off run (which failed only ``rebuilt``, since the committed views were still ``full-9``'s). ``full-13``: fresh clone of 5331c4c, ``make signoff RECORD=1`` with no change during the run, figures from its sign-off run, area from the project's utilization check with taps (``closure_3.rst``).
+
+``hold-1`` and ``hold-3``: a copy of ``full-13``'s build folder with ``make eco`` (``hold-1``: the ECO script before it was committed, at a 9 ps target) and the ECO's sign-off configuration; slack from that sign-off, area from sign-off's cell area with the taps. ``hold-2`` stopped in its own stage and is not a row (``hold_eco.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

@@ -10,14 +10,17 @@ Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lida
 
 | Release | Commit | Run | Verdict | Open items |
 |---|---|---|---|---|
+| 1.2 | the release commit, named here once run full-14 is recorded | full-14 | to be recorded from run full-14 (trial hold-3 on the same script: every check passed but the first record and the views then committed) | none expected |
 | 1.1 | 255735a | full-13 | SIGNOFF PASS (`make signoff` and `signoff run --release` at 255735a in run full-13's build folder) | none |
 | 1.0 | 41295cb | full-7 | SIGNOFF OPEN (`signoff run --release`: SIGNOFF FAIL) | routing, lvs, clocks, electrical |
 
-Release 1.1 is the first signed-off hand-off: the layout and views of run full-13 with no flow, constraint or RTL change. The release notes, with what changed from 1.0 to 1.1 stage by stage, are in `runs/release.rst`.
+Release 1.2 is release 1.1 with a hold ECO on its final database (`eco/`), which gives every hold endpoint at least 6 ps at every corner for the SoC's flat timing. Its hand-off views are in `eco/views/`; release 1.1's stay in `views/`. Release 1.1 is the first signed-off hand-off: the layout and views of run full-13 with no flow, constraint or RTL change. The release notes are in `runs/release.rst`, and the ECO's record in `runs/hold_eco.rst`.
 
 ## Status
 
-**Status: SIGNOFF PASS, release 1.1, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. With its figures and these documents committed (c19e72e), `make signoff` in the same build folder rebuilt nothing and gave **SIGNOFF PASS** again (31 passed, the record check comparing `runs/signoff.csv` item by item), every project check passing. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
+**Status: release 1.2 is in its release run (full-14); the figures below marked full-14 are those of trial hold-3, which ran the same ECO script on a copy of run full-13's build folder, until run full-14 is recorded.**
+
+The frozen design under the ECO is release 1.1. **Release 1.1: SIGNOFF PASS, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. With its figures and these documents committed (c19e72e), `make signoff` in the same build folder rebuilt nothing and gave **SIGNOFF PASS** again (31 passed, the record check comparing `runs/signoff.csv` item by item), every project check passing. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
 
 ## RTL freeze
 
@@ -25,17 +28,17 @@ The RTL is frozen at commit e5d78b5 (`WINDOW_DEPTH` 6, 53,515 cells at synthesis
 
 ## Targets and results
 
-Figures of release 1.1, from run full-13; sign-off figures from its `signoff run` (`runs/signoff.csv`). A figure from another run names it.
+Figures of release 1.2 from run full-14 (the hold ECO's sign-off) where the ECO moved them, otherwise of release 1.1 from run full-13, whose figures run full-14 repeated; sign-off figures from the `signoff run` of each configuration (`runs/signoff.csv`). A figure from another run names it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | +3.3 ps (`u_feature_fetch.lanes[1].staged[13]` to a window entry); +10.8 ps at global route, -2.1 ps after the Vt repair, -1.1 ps after recovery and Vt twins, +3.3 ps after the ECO sizing; the flow's own final report reads the same +3.3 ps | `signoff`, run full-13 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +28.4 ps (SS), +2.7 ps (FF; the flow's final report reads +3.6 ps) | `signoff`, run full-13 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | release 1.2: +2.6 ps (`u_reset.reset_n` to an occupancy-row clock gate), 0.7 ps below release 1.1's +3.3 ps (`u_feature_fetch.lanes[1].staged[13]` to a window entry; +10.8 ps at global route, -2.1 ps after the Vt repair, -1.1 ps after recovery and Vt twins, +3.3 ps after the flow's ECO sizing) | `signoff`, runs full-14 and full-13 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0; release 1.2's own goal 6 ps | release 1.2: +28.4 ps (SS), +19.4 ps (TT), +9.95 ps (FF, `u_quantizer0.column[2]`); release 1.1: +28.4, +16.6 and +2.7 ps | `signoff`, runs full-14 and full-13 |
 | Unit throughput, sustained workload | at most 2,000 cycles | 1,561 cycles | bench `test=workload` |
-| Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,330 placed, taps and fill aside | `signoff`, run full-13 |
+| Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,334 placed in release 1.2 (58,330 in 1.1), taps and fill aside | `signoff`, runs full-14 and full-13 |
 | Outline | die at most 32,596 um2, about 4:1, 53% starting utilization | die 352.998 x 92.340 um (32,595.8 um2), core 3.96:1, 53.0% at floorplan, 58.1% at the end | `make check-utilization`, run full-13 |
-| Routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing and after the ECO reroute | `signoff`, run full-13 |
-| Clock insertion delay at the port registers | at most 350 ps at SS | 296.4 to 324.0 ps at sign-off's 436 port registers; mean register arrival 317.1 ps | `make check-clock`, `signoff`, run full-13 |
+| Routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, after the flow's ECO reroute and after the hold ECO's reroute of 7 nets | `signoff`, runs full-13 and full-14 |
+| Clock insertion delay at the port registers | at most 350 ps at SS | release 1.2: 294.9 to 322.5 ps at sign-off's 436 port registers, mean register arrival 315.7 ps; release 1.1: 296.4 to 324.0 ps, mean 317.1 ps | `make check-clock`, `signoff`, run full-13 |
 | Port skew | sign-off bar 44.45 ps | 20.7 ps at SS, 18.2 ps at TT, 17.1 ps at FF | `signoff`, run full-13 |
 | Clock-pin slew | at most 60 ps at TT (sign-off bar) | 54.0 ps, 0 of 7,637 pins over | `signoff`, run full-13 |
 | Signal slew | at most 0.32 ns | 0 pins over (worst 0.3198 ns at SS) | `signoff`, run full-13 |
@@ -43,9 +46,10 @@ Figures of release 1.1, from run full-13; sign-off figures from its `signoff run
 | TT leakage before and after recovery | recorded | cells 176.36 uW after the Vt repair (setup -2.1 ps), 53.96 uW after recovery (-69.4%); macros 1,031.2 uW (estimate) | `doc/vt_leakage.rst`, run full-13 |
 | Power on the workload at TT | recorded | 52.04 mW (estimate: SRAM views are typical only) | `signoff`, run full-13 |
 | Static IR drop | within 3% per rail | 1.10% VDD, 1.19% VSS (estimate) | `signoff`, run full-13 |
-| DRC and LVS | clean | clean | `signoff`, run full-13 |
+| DRC and LVS | clean | clean in both releases | `signoff`, runs full-14 and full-13 |
+| Hold ECO changes | start cells kept (`[frozen]`) | 4 buffers added, 14 cells to a slower twin, 0 moved or removed, 9 nets rerouted; logic, placement, clock tree, pins, pin order and outline unchanged | `signoff` frozen, run full-14 |
 
-The run table and records are in `runs/` (`runs/closure_3.rst` for this run). The specification is in `doc/specification.rst`, the port-level behaviour in `doc/interface.rst`, the integration notes for the SoC team in `doc/integration.rst`, the Vt mix and leakage in `doc/vt_leakage.rst`, the review findings in `doc/design_review.rst` and the protocol models in `doc/merge_model.rst`.
+The run table and records are in `runs/` (`runs/hold_eco.rst` for release 1.2, `runs/closure_3.rst` for run full-13). The specification is in `doc/specification.rst`, the port-level behaviour in `doc/interface.rst`, the integration notes for the SoC team in `doc/integration.rst`, the Vt mix and leakage in `doc/vt_leakage.rst`, the review findings in `doc/design_review.rst` and the protocol models in `doc/merge_model.rst`.
 
 ## What is closed and what is open
 
@@ -57,12 +61,15 @@ Closed:
 * Full RTL of every unit, frozen at e5d78b5; lines 100% and branches 99.6% covered, mutants 28 of 30 and 20 of 20.
 * Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves (the port registers' leaves left as built) and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage (Vt twins, then sized drivers or buffers with the touched nets routed again), final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
 * Sign-off and release 1.1: the `signoff run` of run full-13 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
+* Hold ECO and release 1.2 (`eco/`, `runs/hold_eco.rst`): slower Vt twins and hold buffers on release 1.1's final database, the touched nets routed again with the clock rule off and a wire guard after the reroute, its own sign-off configuration (`signoff/upupa_rvb_eco.toml`, `[frozen]` and a 6 ps hold goal) and views (`eco/views/`). Hold at FF rose from +2.7 to +9.95 ps.
+* The cause of trial eco-5's open clock trunk: the detailed router reads routed wires back without their rule and taper marks, finds the clock trunk's double spacing broken at pin access shapes, and reroutes the trunk's driver end, dropping 34 um of M6 (`runs/hold_eco.rst`).
 * The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (latest port register 324.0 ps, port registers within 5% of the period of the mean, clock-pin slew at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
 
 Open and weak points:
 
-* The worst signal slew is 0.3198 ns against 0.32 ns, setup +3.3 ps and hold at FF +2.7 ps, so a small change of the layout can break any of them.
-* The ECO reroute is on by default. On run full-7's database it once opened the clock trunk (trial eco-5), and that cause was not found; only sign-off's LVS would show such an open. A reroute that leaves more routing violations than it found is refused, and the stage then keeps the Vt twins only.
+* The worst signal slew is 0.3198 ns against 0.32 ns and setup +2.6 ps in release 1.2 (+3.3 ps in 1.1), so a small change of the layout can break either. Release 1.1's hold at FF is +2.7 ps, which the SoC's flat timing may not keep; release 1.2 has +9.95 ps.
+* The hold ECO's reroute moved the access stack of the clock port buffer's output net (`clknet_port14675`) by 36 nm even with the clock rule off, which cost 0.7 ps of setup on a path through its two branches; why the router redoes that access was not found. The hold margin inside the SoC was not measured, and why the flow's timer reads hold at the quantizer's column registers 2 ps better than sign-off was not traced.
+* The flow's own ECO stage (`flow/eco.tcl`, reroute on by default) has neither the clock-rule fix nor the wire guard, since release 1.1's flow scripts stay as released; there only sign-off's LVS would show an open like trial eco-5's.
 * In the slow view the egress outputs meet their budget up to 27.9 fF (bev_tkeep) and 31.4 fF (bev_tdata) against the budget's 10 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
 * Leakage recovery started from the database after the Vt repair at -2.1 ps of setup, not from a timing-clean one, and kept -2.1 ps as its limit; the ECO stage closed the path afterwards.
 * TT cell leakage after recovery is 53.96 uW, against 50.91 uW in run full-9 (SLVT 3.6% against 3.2%). Where the difference comes from was not studied.
@@ -81,7 +88,8 @@ The test command is `bash .ci/run`, which runs `make ci`: the assertion bench, `
 | `make ci` | the CI sequence |
 | `make checks` | the project's own checks on the final layout |
 | `make route`, `make views` | the back-end stages through GDS, and the hand-off views in `build/views/` |
-| `make signoff` | rebuilds everything from the RTL through the views, then the full `signoff` run in both modes and the own checks; `RECORD=1` renews `runs/signoff.csv` |
+| `make eco` | the hold ECO on the final database, with its own final database, GDS and views in `build/eco/` |
+| `make signoff` | rebuilds everything from the RTL through the views and the hold ECO, then the full `signoff` run of each configuration and the own checks on each layout; `RECORD=1` renews `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes. A flow gate (global route within 20 ps of setup, no routing violation left) writes `reports/STAGE.gate.txt` and lets the flow go on to GDS; `FLOW_GATE=strict` stops on a miss instead. The ECO stage routes again the nets that detailed routing left with violations and the nets of cells that it added or sized for slew and setup misses; `make ECO_REROUTE=0` keeps it to Vt twins. `make check-views` compares the hand-off views with the outline and port budgets.
 

@@ -38,6 +38,6 @@ GDS or parasitics.
 * The models give the late clock-to-output only, so hold at the neighbours' inputs is not in them.
 * `scripts/view_table.py` compares the views in a build folder with the outline, the pin sides and the port budgets.
 
-These views are release 1.1 and come from a signed-off layout. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes,
+Release 1.2 is a hold ECO on this layout, and its views are in `eco/views/`, written by `make eco` into `build/eco/views/` and compared by the ECO's own sign-off configuration (`signoff/upupa_rvb_eco.toml`). These views are release 1.1 and come from a signed-off layout. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes,
 and its rebuilt check found each of the four committed views equal to the one it rebuilt (run record *Third closure
 pass: setup sizing in the ECO stage, port leaves left as built*, section *Run full-13*).
