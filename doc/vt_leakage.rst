@@ -58,6 +58,11 @@ Worst hold at SS and FF           +24.3 / +2.2 ps  +28.4 / +3.6 ps
   and routed their 6 nets again with no violation. The flow's final report reads setup +3.3 ps at SS, as sign-off does.
 * The shares after recovery come from the recovery's own report (``build/flow/reports/vt_mix.txt``), and those before
   it from the table by unit below. After the ECO stage the final database holds 3.6% SLVT, 19.7% LVT and 76.7% RVT.
+* Release 1.2's hold ECO (run record *Hold ECO on release 1.1*) moved 13 flops from LVT to RVT and one from SLVT to LVT,
+  and added four RVT buffers. The shares stay 3.6% SLVT and 76.7% RVT (``make check-vt`` on the ECO's database, trial
+  ``hold-3``), and TT cell leakage of the final database fell from 54.22 to 54.15 uW (``flow/leakage.tcl`` on each final
+  database). Both figures are above the 53.96 uW after recovery, since the flow's ECO stage then gave six slew drivers
+  their SLVT twins and sized two cells.
 
 ================ ======= ========== ========= ======= ======
 Round            Swapped Taken back Setup SS  RVT     SLVT

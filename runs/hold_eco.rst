@@ -123,7 +123,7 @@ writes the views, each Liberty view in a session of its own, all under ``build/e
 Trials
 ------
 
-All three ran on a copy of run ``full-13``'s build folder.
+All three started from run ``full-13``'s final database: ``hold-1`` and ``hold-3`` by ``make eco`` in a copy of its build folder, ``hold-2`` by the ECO script alone into a scratch folder.
 
 * ``hold-1`` (target 9 ps, rule left on): 6 twins and 3 buffers, 6 nets routed again, 0 violations. Sign-off read hold
   at FF +7.4 ps at ``u_quantizer0.column[11]`` (the flow's timer read 10.0), setup +3.3 ps, and passed every check but
@@ -194,7 +194,7 @@ Placed cells                        58,330                  58,334
 
 Run times of ``hold-3``'s steps at eight threads for the ECO and four for the rest, beside other work: ECO 1,011 s
 (detailed routing about 9 minutes of it), extraction 40 s, final database 169 s, GDS about 30 s, views 48 s, and sign-off
-of the ECO configuration 1,076 s at six jobs.
+of the ECO configuration 18 min at six jobs.
 
 Not checked
 -----------
@@ -203,6 +203,8 @@ Not checked
   on the reported 4 to 6 ps difference between flat and block timing.
 * Why the flow's timer reads the column registers' data pins 2 ps better than sign-off was not traced, and why the
   router redoes the clock port buffer's output access with the rule off was not found.
+* ``eco/eco.mk`` repeats the flow's GDS and views recipes, and ``eco/hold.tcl`` the DRT-1231 restart of the flow's ECO
+  stage, since the frozen design's flow files stay as released.
 * The wire guard ran on the ECO's own reroute and on trial ``eco-5``'s databases only. The flow's ECO stage
   (``flow/eco.tcl``) has neither the rule fix nor the guard, since the frozen design's flow scripts do not change; its
   reroute stays on by default with sign-off's LVS as the only judge there.
