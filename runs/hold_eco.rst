@@ -159,8 +159,9 @@ Sign-off of ``hold-3`` with ``signoff/upupa_rvb_eco.toml``::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL upupa_rvb-eco (not signed off): 30 passed; failed: rebuilt, record; not applicable: antenna, levels
 
-``rebuilt`` compared ``hold-1``'s views, then committed, and ``record`` had no row for the ECO. Both are the
-bookkeeping of the first run and were settled in run ``full-14`` (below).
+``rebuilt`` compared ``hold-1``'s views, then committed, and ``record`` had no row for the ECO. With ``hold-3``'s views
+committed, a run with ``--record`` in the same folder gave ``SIGNOFF PASS upupa_rvb-eco: 31 passed; not applicable:
+antenna, levels, record`` and wrote the ECO's rows of ``runs/signoff.csv``, which run ``full-14`` then compared.
 
 =================================== ======================= =======================
 Figure                              Release 1.1             Hold ECO (``hold-3``)
@@ -195,6 +196,44 @@ Placed cells                        58,330                  58,334
 Run times of ``hold-3``'s steps at eight threads for the ECO and four for the rest, beside other work: ECO 1,011 s
 (detailed routing about 9 minutes of it), extraction 40 s, final database 169 s, GDS about 30 s, views 48 s, and sign-off
 of the ECO configuration 18 min at six jobs.
+
+Run full-14
+-----------
+
+``git clone`` at 90560bb with ``build/`` a link to an empty folder, then ``make signoff RECORD=1``. During its detailed
+routing a watcher script of ours, written to stop that commit's ECO checks (its ``check-wire-guard-fault`` named the
+ECO's database as a prerequisite, and with ``FLOW_DIR`` set to the ECO's folder the flow's rules would have rebuilt
+the whole design there, as one check run on ``hold-3``'s folder showed), matched the recipe's own shell and stopped the
+run. The clone was made again at 79aaea6 at the same path, with the same build folder, and ``make signoff`` ran from
+there with no change to the checkout: the content stamps kept synthesis through global routing, and detailed routing
+and everything after it ran at 79aaea6. That part took 144.5 minutes and ended with exit status 0.
+
+The frozen design repeated run ``full-13``: the same stage reports but for run times (detailed routing 2,782 s against
+2,966), the same Vt mix and leakage, and release 1.1's views rebuilt byte for byte. Its sign-off gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upupa_rvb: 31 passed; not applicable: frozen, antenna, levels
+
+The ECO repeated trial ``hold-3`` line for line (its report differs only in the run time, 970 s), and its views equal
+the committed ones byte for byte. The ECO's sign-off gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 259 s
+    PASS  lvs          7 of 7 items passed, 357 s
+    PASS  routing      6 of 6 items passed, 736 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upupa_rvb-eco: 32 passed; not applicable: antenna, levels
+
+with the figures of ``hold-3`` above: hold +9.95 ps at FF, +28.4 ps at SS and +19.4 ps at TT, setup +2.6 ps, 4 cells
+added, 14 resized, none moved or removed, 9 nets rerouted. The project's checks passed on both layouts (four-state,
+scan shift through all eight chains, clock report, Vt mix, utilization, views), and each fault input was rejected,
+the wire guard's among them::
+
+    wire guard: 1 nets changed, 1 of them not asked for; 1245 nets checked for opens, 1 open
+    unrouted clknet_port14675: 3 pins and no wire
+    WIRE GUARD FAIL: 1 problems
 
 Not checked
 -----------

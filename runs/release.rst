@@ -4,6 +4,91 @@ Releases
 Each release of Upupa-RVB is one commit of the repository: the flow, and the hand-off views of one layout run. The
 newest release comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 of Upupa-RVB is commit 79aaea6: release 1.1's frozen design, whose RTL, constraints and flow files are
+unchanged since 5331c4c, with the hold ECO on its final database (``eco/``) and the ECO's views in ``eco/views/``.
+It was made by run ``full-14`` and signed off with the ECO's own configuration (``signoff/upupa_rvb_eco.toml``).
+Release 1.1's views stay in ``views/``, compared by the base configuration.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+* ``full-14``: ``git clone`` at 90560bb with ``build/`` a link to an empty folder, then ``make signoff RECORD=1``. At
+  11:54, during detailed routing, a watcher script of ours, meant to stop only that commit's ECO checks (whose
+  ``check-wire-guard-fault`` prerequisite would have rebuilt the design under ``build/eco/flow``), matched the
+  recipe's shell and stopped the whole run. The clone was removed and made again at 79aaea6, at the same path and
+  with the same build folder, and ``make signoff`` ran from there with no change to the checkout. The content stamps
+  kept synthesis through global routing, which had run at 90560bb with the same flow files; detailed routing and
+  every later stage, the ECO, both sign-off runs and the project's checks ran at 79aaea6.
+* 79aaea6 holds the ECO's views and ``runs/signoff.csv`` rows of trial ``hold-3``, which ran the same ECO script on a
+  copy of run ``full-13``'s build folder (``hold_eco.rst``).
+* ``signoff run signoff/upupa_rvb_eco.toml --release`` ran in the same folder once ``make signoff`` had written the
+  ECO's views, beside the ECO's sign-off run.
+
+Results
+~~~~~~~
+
+``make signoff`` at 79aaea6 in run ``full-14``'s build folder, from detailed routing on: 144.5 minutes, exit status 0.
+The frozen design's sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upupa_rvb: 31 passed; not applicable: frozen, antenna, levels
+
+The ECO's sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 259 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upupa_rvb-eco: 32 passed; not applicable: antenna, levels
+
+The project's checks passed on both layouts, and each fault input was rejected, the wire guard's among them.
+
+``signoff run signoff/upupa_rvb_eco.toml --release`` in the same folder, 25 min 6 s at four jobs::
+
+    PASS  frozen       6 of 6 items passed, 258 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upupa_rvb-eco: 32 passed; not applicable: antenna, levels
+
+Its report gives the release bars as met with nothing left out (``"release": true``, ``"not_run": []``).
+
+Changes from 1.1 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the hold ECO, which runs after the frozen design's stages (``hold_eco.rst``):
+
+* 14 cells to their next slower twin (13 SDFHx1 flops LVT to RVT, one SDFHx3 SLVT to LVT) and 4 BUFx2 in RVT at
+  capture pins, legalized with every start cell locked, 264 fill cells taken out around them and the gaps filled
+  again.
+* 7 nets routed again with 0 violations, the clock trunk's rule off during the detailed route, and a wire guard
+  after it. Sign-off's frozen check found logic, placement, clock tree, pins, pin order and outline unchanged.
+
+=================================== ======================== =======================
+Figure                              1.1 (``full-13``)        1.2 (``full-14``)
+=================================== ======================== =======================
+Hold at FF, worst                   +2.7 ps                  +9.95 ps
+Hold at SS / TT, worst              +28.4 / +16.6 ps         +28.4 / +19.4 ps
+Endpoints below 6 ps                2 at FF in each mode     none
+Setup at SS                         +3.3 ps                  +2.6 ps
+Worst signal slew at SS             0.3198 ns                0.3198 ns
+Port skew at SS                     20.7 ps                  20.7 ps
+Latest port register at SS          324.0 ps                 322.5 ps
+Clock-pin slew at TT                54.0 ps                  54.0 ps
+SLVT / RVT share                    3.6% / 76.7%             3.6% / 76.7%
+TT cell leakage, final              54.22 uW                 54.15 uW
+Power on the workload at TT         52.04 mW                 52.04 mW
+Placed cells                        58,330                   58,334
+=================================== ======================== =======================
+
+Setup fell by 0.7 ps because the ECO's reroute moved the access of the clock port buffer's output, which moved every
+clock arrival by about 1.4 ps and cost 0.9 ps on a path from ``u_reset.reset_n`` to an occupancy-row clock gate. The
+weak points of release 1.1 stand, but for hold at FF; the cause of trial ``eco-5``'s open trunk is now known
+(``hold_eco.rst``), while the flow's own ECO stage still has the reroute on without the ECO's fix or guard.
+
 Release 1.1
 -----------
 

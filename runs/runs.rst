@@ -35,6 +35,7 @@ eco-6     7406067  GDS, sign-off   +3.3     0          +28.4 / +2.7     0       
 full-13   5331c4c  GDS, sign-off   +3.3     0          +28.4 / +2.7     0         0     8,688, 58.1%
 hold-1    (eco)    hold ECO, s-o   +3.3     0          +28.4 / +7.4     n/a       0     8,688, 58.1%
 hold-3    90560bb  hold ECO, s-o   +2.6     0          +28.4 / +10.0    n/a       0     8,689, 58.1%
+full-14   79aaea6  hold ECO, s-o   +2.6     0          +28.4 / +10.0    0         0     8,689, 58.1%
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -56,6 +57,6 @@ Records:
 
 ``eco-6``: a copy of ``full-10``'s build folder with the ECO stage and everything after it run again at the flow files of 7406067, figures from its sign-off run (which failed only ``rebuilt``, since the committed views were still ``full-9``'s). ``full-13``: fresh clone of 5331c4c, ``make signoff RECORD=1`` with no change during the run, figures from its sign-off run, area from the project's utilization check with taps (``closure_3.rst``).
 
-``hold-1`` and ``hold-3``: a copy of ``full-13``'s build folder with ``make eco`` (``hold-1``: the ECO script before it was committed, at a 9 ps target) and the ECO's sign-off configuration; slack from that sign-off, area from sign-off's cell area with the taps. ``hold-2`` stopped in its own stage and is not a row (``hold_eco.rst``).
+``hold-1`` and ``hold-3``: a copy of ``full-13``'s build folder with ``make eco`` (``hold-1``: the ECO script before it was committed, at a 9 ps target) and the ECO's sign-off configuration; slack from that sign-off, area from sign-off's cell area with the taps. ``hold-2`` stopped in its own stage and is not a row (``hold_eco.rst``). ``full-14``: fresh clone of 90560bb, stopped in detailed routing by a script of ours and resumed from a fresh clone of 79aaea6 at the same path with the same build folder; ``make signoff`` with no change from there on, slack from the ECO's sign-off run (the frozen design's sign-off repeated ``full-13``), area as ``hold-3``; release 1.2 (``hold_eco.rst``, ``release.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

@@ -10,7 +10,7 @@ Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lida
 
 | Release | Commit | Run | Verdict | Open items |
 |---|---|---|---|---|
-| 1.2 | the release commit, named here once run full-14 is recorded | full-14 | to be recorded from run full-14 (trial hold-3 on the same script: every check passed but the first record and the views then committed) | none expected |
+| 1.2 | 79aaea6 | full-14 | SIGNOFF PASS (`make signoff` at 79aaea6, both configurations, and `signoff run signoff/upupa_rvb_eco.toml --release`) | none |
 | 1.1 | 255735a | full-13 | SIGNOFF PASS (`make signoff` and `signoff run --release` at 255735a in run full-13's build folder) | none |
 | 1.0 | 41295cb | full-7 | SIGNOFF OPEN (`signoff run --release`: SIGNOFF FAIL) | routing, lvs, clocks, electrical |
 
@@ -18,7 +18,7 @@ Release 1.2 is release 1.1 with a hold ECO on its final database (`eco/`), which
 
 ## Status
 
-**Status: release 1.2 is in its release run (full-14); the figures below marked full-14 are those of trial hold-3, which ran the same ECO script on a copy of run full-13's build folder, until run full-14 is recorded.**
+**Status: SIGNOFF PASS, release 1.2, run full-14 at commit 79aaea6.** Run full-14 is `make signoff` from a fresh clone: started at 90560bb with an empty build folder, stopped during detailed routing by a script of ours, and resumed from a fresh clone of 79aaea6 at the same path with the same build folder, with no change to the checkout from there on (`runs/release.rst`). The frozen design repeated run full-13 and gave **SIGNOFF PASS** (31 passed, record 21 of 21). The hold ECO gave **SIGNOFF PASS** with its own configuration (32 passed: frozen, rebuilt, the 6 ps hold goal and record among them), every project check passed on both layouts, and `signoff run signoff/upupa_rvb_eco.toml --release` in the same folder gave **SIGNOFF PASS**. The ECO took hold at FF from +2.7 to +9.95 ps, and setup from +3.3 to +2.6 ps (`runs/hold_eco.rst`).
 
 The frozen design under the ECO is release 1.1. **Release 1.1: SIGNOFF PASS, run full-13 at commit 5331c4c.** Run full-13 is `make signoff RECORD=1` from a fresh clone of 5331c4c with an empty build folder and no change to the checkout during the run. It gave **SIGNOFF PASS** in both modes (30 passed, the record check not applicable since that run wrote `runs/signoff.csv`), with every project check passing, and rebuilt the committed views exactly. With its figures and these documents committed (c19e72e), `make signoff` in the same build folder rebuilt nothing and gave **SIGNOFF PASS** again (31 passed, the record check comparing `runs/signoff.csv` item by item), every project check passing. Its flow leaves the port registers' clock leaves as built, and its ECO stage sized two cells for the one setup miss that the Vt twins left (`runs/closure_3.rst`). The previous run of record, full-9, also signed off, and run full-12 repeated it from a clean checkout (`runs/closure_2.rst`). Release 1.0 (commit 41295cb, run full-7) stays as released, with its four open items.
 
@@ -38,7 +38,7 @@ Figures of release 1.2 from run full-14 (the hold ECO's sign-off) where the ECO 
 | Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,334 placed in release 1.2 (58,330 in 1.1), taps and fill aside | `signoff`, runs full-14 and full-13 |
 | Outline | die at most 32,596 um2, about 4:1, 53% starting utilization | die 352.998 x 92.340 um (32,595.8 um2), core 3.96:1, 53.0% at floorplan, 58.1% at the end | `make check-utilization`, run full-13 |
 | Routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, after the flow's ECO reroute and after the hold ECO's reroute of 7 nets | `signoff`, runs full-13 and full-14 |
-| Clock insertion delay at the port registers | at most 350 ps at SS | release 1.2: 294.9 to 322.5 ps at sign-off's 436 port registers, mean register arrival 315.7 ps; release 1.1: 296.4 to 324.0 ps, mean 317.1 ps | `make check-clock`, `signoff`, run full-13 |
+| Clock insertion delay at the port registers | at most 350 ps at SS | release 1.2: 294.9 to 322.5 ps at sign-off's 436 port registers, mean register arrival 315.7 ps; release 1.1: 296.4 to 324.0 ps, mean 317.1 ps | `make check-clock`, `signoff`, runs full-14 and full-13 |
 | Port skew | sign-off bar 44.45 ps | 20.7 ps at SS, 18.2 ps at TT, 17.1 ps at FF | `signoff`, run full-13 |
 | Clock-pin slew | at most 60 ps at TT (sign-off bar) | 54.0 ps, 0 of 7,637 pins over | `signoff`, run full-13 |
 | Signal slew | at most 0.32 ns | 0 pins over (worst 0.3198 ns at SS) | `signoff`, run full-13 |
