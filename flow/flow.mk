@@ -71,14 +71,17 @@ $(eval $(call STAGE,2_2_pins,pins,2_1_floorplan))
 $(eval $(call STAGE,2_3_pdn,pdn,2_2_pins))
 $(eval $(call STAGE,2_4_scan,scan_swap,2_3_pdn))
 $(eval $(call STAGE,3_1_global_place,global_place,2_4_scan))
-$(eval $(call STAGE,3_2_repair,repair,3_1_global_place))
+# Spare cells for metal-only ECOs go in after global placement (flow/spares.tcl), before the repairs see the design.
+$(FLOW_DIR)/stamps/3_1_spares.sum: flow/spare_plan.tcl
+$(eval $(call STAGE,3_1_spares,spares,3_1_global_place))
+$(eval $(call STAGE,3_2_repair,repair,3_1_spares))
 $(eval $(call STAGE,3_place,detail_place,3_2_repair))
 
 floorplan: $(FLOW_DIR)/2_4_scan.odb $(FLOW_DIR)/reports/check_2_4_scan.txt
 
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/placed.png $(FLOW_DIR)/reports/check_3_place.txt
 
-ci-place: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/reports/check_3_1_global_place.txt
+ci-place: $(FLOW_DIR)/3_1_spares.odb $(FLOW_DIR)/reports/check_3_1_global_place.txt
 
 # ROUTING STAGES
 

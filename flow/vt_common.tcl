@@ -42,7 +42,11 @@ puts "[dict size $clock_cells] cells in the clock network"
 
 # CELLS AND TWINS
 
+# Spare cells keep their flavour: no stage may size them (flow/spares.tcl).
 proc twin {inst flavour} {
+    if {[string match spare_* [$inst getName]]} {
+        return NULL
+    }
     if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base]} {
         return NULL
     }
