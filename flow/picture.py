@@ -17,6 +17,7 @@ styles = {
     "macro": (0x3060ff, 0),
     "blockage": (0xff8c00, 5),
     "pin": (0xe02020, 0),
+    "spare": (0xc000c0, 0),
     "busy": (0xffd000, 0),
     "crowded": (0xff7000, 0),
     "full": (0xd00000, 0),
@@ -26,8 +27,9 @@ with open(boxes) as source:
     for line in source:
         kind, *corners = line.split()
         box = db.Box(*map(int, corners))
-        # Pins are only 0.24 um long, so they are drawn larger to show at this scale.
-        top.shapes(layers[kind]).insert(box.enlarged(300) if kind == "pin" else box)
+        # Pins and spare cells are drawn larger to show at this scale.
+        grow = {"pin": 300, "spare": 250}.get(kind, 0)
+        top.shapes(layers[kind]).insert(box.enlarged(grow))
 
 # PICTURE
 

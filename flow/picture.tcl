@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set kind tap
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } else {
         set kind cell
     }
