@@ -36,7 +36,7 @@ upupa_lane_queue    four-entry queue of kept points for one lane
 upupa_feature_fetch L0 range-view read arbitration and L1 feature register
 upupa_scatter       L2 to L6: merge windows, occupancy, bank reservations, crossbars
 upupa_gather_dump   point-list and BEV reads for the gather and tile packets
-upupa_egress        egress FIFO with credits, packet former, bev_ port register
+upupa_egress        egress FIFO with credits, packet former, ``bev_`` port register
 upupa_status        dropped, stall and discard counts
 upupa_bev_bank      BEV tile bank wrapper
 upupa_rv_bank       range-view tile bank wrapper
@@ -52,7 +52,7 @@ Lane k takes record k of each points beat. The two lanes run apart from each oth
 ======== ==================================================================================
 Stage    Work
 ======== ==================================================================================
-I0       port registers, two-entry skid buffer on rv_
+I0       port registers, two-entry skid buffer on ``rv_``
 I1       packet parser, configuration registers, range-view writes
 Q1       subtract the origin (17-bit signed difference), per lane and axis
 Q2       partial products of the 17 x 16 multiply reduced to a carry-save pair
@@ -171,16 +171,16 @@ There is one clock, ``clk``, at 889 ps in ``func`` and 10 ns in ``shift``. Setup
 Port budgets
 ~~~~~~~~~~~~
 
-=========== ========= ========================= =======================================================
-Port group  Mode      Budget outside the block  Left inside at 889 ps
-=========== ========= ========================= =======================================================
-rv_ inputs  func      360 ps                    502 ps less setup, for the port pin to the I0 register
-rv_tready   func      360 ps                    502 ps less clock-to-output
-bev_ output func      400 ps                    462 ps less clock-to-output, from the port register
-bev_tready  func      400 ps                    462 ps less setup
-rst_n       func      400 ps                    462 ps less setup
-scan ports  shift     2 ns                      8 ns
-=========== ========= ========================= =======================================================
+=============== ========= ========================= =======================================================
+Port group      Mode      Budget outside the block  Left inside at 889 ps
+=============== ========= ========================= =======================================================
+``rv_`` inputs  func      360 ps                    502 ps less setup, for the port pin to the I0 register
+rv_tready       func      360 ps                    502 ps less clock-to-output
+``bev_`` output  func      400 ps                    462 ps less clock-to-output, from the port register
+bev_tready      func      400 ps                    462 ps less setup
+rst_n           func      400 ps                    462 ps less setup
+scan ports      shift     2 ns                      8 ns
+=============== ========= ========================= =======================================================
 
 Every figure counts from the mean clock arrival at the port registers, after 27 ps of uncertainty.
 
@@ -202,7 +202,37 @@ west end    PL0 R RV0 R BEV0 R BEV1 R centre  BEV2 L BEV3 L RV1 L PL1 L
 * The centre holds the parser and quantizers under the ingress pins, both lanes, the windows, occupancy and bank reservations in the middle, and gather, dump and egress over the egress pins.
 * Ingress pins are centred on the north edge (150 pins), egress pins on the south edge (294 pins), and clock, reset and scan mid-way up the west edge (19 pins).
 * Banks nearest the centre carry the most wires. Each BEV bank has 266 (128 write, 128 read, 8 address, 2 control). East-west wires cross the macros on M6.
-* Cells are kept out of the pin channels, except buffers.
+* Cells are kept out of the pin channels, except buffers and the spare islands below.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a late functional fix of a few gates and a few registers can be made in the metal and via layers alone. They are placed in islands by a flow step after global placement (``flow/spares.tcl``), which finds the rows and the macros by query, and they are named ``spare_<island>_<type>_<n>``, with the island's tie cells ``spare_<island>_tie_<n>``.
+
+================ ====================== ================= =================
+Type             Cell (RVT)             Logic island      Edge island
+================ ====================== ================= =================
+inv              INVx2                  2                 1
+buf              BUFx2                  2                 1
+nand2, nor2      NAND2x1, NOR2x1        2 each            1 each
+and2, or2        AND2x2, OR2x2          1 each            1 each
+aoi21, oai21     AOI21x1, OAI21x1       1 each            1 each
+aoi22, oai22     AOI22x1, OAI22x1       1 each            1 each
+xor2, xnor2      XOR2x1, XNOR2x1        1 each            1 each
+ao22             AO22x1                 1                 1
+dff              SDFHx2                 2                 1
+cells                                   19                14
+================ ====================== ================= =================
+
+ASAP7 has no MUX2, so AO22 with a spare inverter serves as one. Every spare is RVT at a middle drive strength and outside the flow's dont-use list. Their inputs are tied low through the island's own TIELO cells (at most 20 inputs a tie cell) and their outputs are left open. The gates and tie cells are dont_touch, so no repair stage sizes, buffers or removes them, and the Vt stages leave every spare at RVT.
+
+The spare flops are clocked and scanned like the design's own. Each is an SDFH on the free-running ``clk`` net before the tree is built, so the tree builder balances it with the other leaves, and it joins a scan chain like any other scan flop, with its D tied low. A fix that uses one therefore changes neither the clock tree nor the chain order, only D and the loads of QN, and the new register is shifted and captured with its chain. The flops cannot be dont_touch, because the tree builder stops on a dont_touch sink. The cost is one clock sink and one chain position for each spare flop, and the scan counts and the scan shift check include them.
+
+Logic islands follow the placed logic. The placed cells are cut by recursive bisection, across the longer side, into 24 groups of equal count, and each group gets a logic island at its median cell, named after the unit that owns most of its flops (``scatter3``, ``egress5``, ``quant0``). A group spans about 25 x 25 um in the centre, so the islands are densest where the registers and control logic are. Edge islands then cover the rest of the rows, the pin channels, the strip along the north edge and the ends beside PL0 and PL1: the rows are sampled every um on every other row, and the candidate site that covers most of the uncovered samples within 32 um becomes an edge island (``edge0`` and on) until every sample is covered.
+
+The distance rule comes from the wire that a fix adds. A spare at Manhattan distance d from the point of the fix adds about d of wire into its input and d out of its output. Each of these is driven by a middle-strength RVT gate (NAND2x1 at SS: 6.4 ps/fF) on the platform's signal wire (32.3 ohm/um, 0.173 fF/um), and costs 1.11 d + 0.0028 d^2 ps. We allow a fix a tenth of the period, 89 ps, for its added wire, so d may be at most 37 um. Every core site must therefore have a spare of each type within 37 um (Manhattan, to the cell's centre). The islands are planned to 32 um to leave room for the island's own width and for legalization.
+
+The size follows from the islands. With 24 logic islands of 19 cells and the edge islands that the cover needs (14 on this floorplan, of 14 cells), the block carries 652 spares and 76 tie cells, about 1% of the placed cells. ``make check-spares`` checks the final layout for the mix and count of each island, the ties, the open outputs, the masters and dont_touch marks, and the distance rule, and ``doc/spare_islands.rst`` lists the islands as placed.
 
 Power
 -----
