@@ -182,7 +182,7 @@ def check_outline(build, report, limits):
             report.passed("DEF die area %.3f x %.3f um from the origin is the specification's outline" % (right, top))
     except (ParseError, OSError) as error:
         report.failed("die area: %s" % error)
-    print("Outline of the block (um), from views/upupa_rvb.lef and flow/6_final.def.\n")
+    print("Outline of the block (um), from %s/views/upupa_rvb.lef and %s/flow/6_final.def.\n" % (SOURCE, SOURCE))
     print(table(["Source", "Width", "Height"], rows))
     print()
     if lef is not None:
@@ -962,16 +962,16 @@ def check_corner(build, view, code, lef_pins, insertion, limits, report, sdcs, d
         if kind not in tree:
             report.failed("%s view: clk has no %s" % (view, kind))
 
-    print("Port timing of the %s view (views/upupa_rvb_%s.lib, ps). Model is the group's worst value over its pins and "
+    print("Port timing of the %s view (%s/views/upupa_rvb_%s.lib, ps). Model is the group's worst value over its pins and "
           "both edges, with clock-to-output read at the budget's load (fF) and setup and hold at each pin's data slew. "
           "Data slew is the transition that the views SDC sets on the pin or that its driving cell gives at the pin's "
           "capacitance in the model, by the kit's Liberty of the view's corner, and clock slew is the input transition that "
           "the SDC gives clk. Not indexed marks a slew that the model's tables have no index for, so the value is the one "
-          "the model was written at. The port registers' insertion is %.1f to %.1f ps (func_%s in checks/clock_report.txt). "
+          "the model was written at. The port registers' insertion is %.1f to %.1f ps (func_%s in %s/checks/clock_report.txt). "
           "Setup needs the constraint plus the latest insertion, and clock-to-output needs the arc less the earliest "
           "insertion. Both are allowed the period less setup uncertainty and the budget outside. Hold needs the constraint "
           "plus hold uncertainty, and is allowed the earliest insertion plus the minimum input delay.\n"
-          % (view, view, *insertion["func_%s" % code]["ports"], code))
+          % (view, SOURCE, view, *insertion["func_%s" % code]["ports"], code, SOURCE))
     print(table(["Group", "Pins", "Mode", "Check", "Load", "Data slew", "Clock slew", "Model", "Needed", "Allowed",
                  "Margin"], rows))
     print()
@@ -988,8 +988,8 @@ def check_clock(insertion, trees):
         rows.append([scene, number(insertion[scene]["ports"][0]), number(insertion[scene]["ports"][1]),
                      number(insertion[scene]["all"][0]), number(insertion[scene]["all"][1]),
                      number(tree.get("min_clock_tree_path", float("nan"))), number(tree.get("max_clock_tree_path", float("nan")))])
-    print("Clock insertion (ps): port registers and all sinks from checks/clock_report.txt (midway between early and late), "
-          "and the views' clock tree paths on the rising edge.\n")
+    print("Clock insertion (ps): port registers and all sinks from %s/checks/clock_report.txt (midway between early and late), "
+          "and the views' clock tree paths on the rising edge.\n" % SOURCE)
     print(table(["Scene", "Ports first", "Ports last", "Sinks first", "Sinks last", "View min", "View max"], rows))
     print()
 
@@ -998,6 +998,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", nargs="?", default="build")
     build = Path(parser.parse_args().build)
+    # Captions name the folder that the tables were read from.
+    global SOURCE
+    SOURCE = str(build)
     report = Report()
     try:
         limits = tomllib.loads(read_text(LIMITS))
