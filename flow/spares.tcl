@@ -98,6 +98,8 @@ foreach group [bisect $cells $::spare_logic_islands] {
 # until none is left. Candidates are samples on row segments wide enough for an island.
 set plan [expr {round($::spare_plan_um * $units)}]
 set step $units
+# A candidate keeps the whole island inside its own row segment.
+set inset [expr {round(1.55 * $units)}]
 set samples {}
 set candidates {}
 set row_index 0
@@ -109,7 +111,7 @@ foreach row $rows {
         for {set x $x_min} {$x < $x_max} {incr x $step} {
             lappend samples [list $x $y]
             if {$wide && $row_index % 8 == 0 && ($x - $x_min) % (2 * $step) == 0} {
-                lappend candidates [list [expr {min($x, $x_max - round(1.75 * $units))}] $y]
+                lappend candidates [list [expr {max($x_min + $inset, min($x, $x_max - $inset))}] $y]
             }
         }
         lappend samples [list $x_max $y]

@@ -14,10 +14,10 @@ SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
 
 .PHONY: checks check-four-state check-four-state-fault check-scan check-scan-fault check-clock check-vt check-utilization \
-	check-views check-views-fault
+	check-views check-views-fault check-spares check-spares-fault spare-table
 
 # The views check reads the clock report, so it comes after check-clock.
-checks: check-four-state check-scan check-clock check-vt check-utilization check-views
+checks: check-four-state check-scan check-clock check-vt check-utilization check-views check-spares
 
 # SIMULATION
 
@@ -89,3 +89,39 @@ check-views-fault:
 	! python3 scripts/view_table.py $(VIEW_FAULT) > $(VIEW_FAULT)/view_table.log
 	grep -q '^FAIL pin rv_tdata\[0\] on the south edge, north by rule$$' $(VIEW_FAULT)/view_table.log
 	@echo "view_table rejected the LEF with rv_tdata[0] on the south edge"
+
+# SPARE CELLS
+
+SPARE_FAULT := $(CHECKS_DIR)/spares_fault
+SPARE_RUN ?= unnamed
+
+check-spares:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/spares.txt
+	CHECK_DATABASE=$(CHECK_DATABASE) SPARE_REPORT=$(CHECKS_DIR)/spares.txt $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+# One faulty copy has a spare NAND's input on the output net of the nearest functional cell, the other lacks the first
+# island of the plan. The check must name the pin and the island.
+check-spares-fault:
+	test -s $(CHECK_DATABASE)
+	rm -rf $(SPARE_FAULT)
+	mkdir -p $(SPARE_FAULT)
+	for fault in input island; do \
+		CHECK_DATABASE=$(CHECK_DATABASE) SPARE_FAULT=$$fault SPARE_FAULT_OUTPUT=$(SPARE_FAULT)/$$fault.odb \
+			$(CHECK_OPENROAD) scripts/spare_fault.tcl > $(SPARE_FAULT)/$$fault.fault.log 2>&1 || exit 1; \
+		! CHECK_DATABASE=$(SPARE_FAULT)/$$fault.odb SPARE_REPORT=$(SPARE_FAULT)/$$fault.txt \
+			$(CHECK_OPENROAD) scripts/check_spares.tcl > $(SPARE_FAULT)/$$fault.log 2>&1 || exit 1; \
+	done
+	pin=$$(sed -n 's/^moved \([^ ]*\) to .*/\1/p' $(SPARE_FAULT)/input.fault.log); test -n "$$pin" && \
+		grep -q "^FAIL tie_inputs 1 of .*: $$pin on " $(SPARE_FAULT)/input.log
+	island=$$(sed -n 's/^removed island \([^ ,]*\),.*/\1/p' $(SPARE_FAULT)/island.fault.log); test -n "$$island" && \
+		grep -Eq "^FAIL islands .*(off:|;) $$island inv 0 of " $(SPARE_FAULT)/island.log
+	@echo "check_spares rejected the database with a spare input on a logic net and the one without an island"
+
+# The table goes to the document only once docutils reads it without a warning.
+spare-table:
+	CHECK_DATABASE=$(CHECK_DATABASE) SPARE_RUN=$(SPARE_RUN) SPARE_TABLE=doc/spare_islands.rst.new \
+		$(CHECK_OPENROAD) scripts/spare_table.tcl
+	python3 -c 'import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), \
+		settings_overrides={"halt_level": 2, "report_level": 2})' doc/spare_islands.rst.new
+	mv doc/spare_islands.rst.new doc/spare_islands.rst
