@@ -37,10 +37,12 @@ signoff:
 	status=0; \
 	$(MAKE) route views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k checks check-four-state-fault check-scan-fault check-views-fault FOUR_STATE_NETLIST=$(BUILD)/flow/6_final.v || status=1; \
+	$(MAKE) -k checks check-four-state-fault check-scan-fault check-views-fault check-wire-guard-fault check-spares-fault \
+		FOUR_STATE_NETLIST=$(BUILD)/flow/6_final.v || status=1; \
 	$(MAKE) eco || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k checks check-four-state-fault check-scan-fault check-views-fault check-wire-guard-fault $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k checks check-four-state-fault check-scan-fault check-views-fault check-wire-guard-fault check-spares-fault \
+		$(ECO_CHECKS) || status=1; \
 	exit $$status
 
 clean:

@@ -25,7 +25,7 @@ $(ECO_FLOW)/libraries.tcl $(ECO_FLOW)/reports/scan_chains.txt: $(ECO_FLOW)/%: $(
 # The release's last routing report gives the violations that the ECO's reroute may not exceed.
 $(FLOW_DIR)/reports/5_4_eco.eco.txt: $(FLOW_DIR)/5_4_eco.odb
 
-$(ECO_FLOW)/stamps/7_1_hold.sum: eco/hold.tcl eco/wire_guard.tcl $(ECO_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef \
+$(ECO_FLOW)/stamps/7_1_hold.sum: eco/hold.tcl flow/reroute.tcl eco/wire_guard.tcl $(ECO_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef \
 	$(FLOW_DIR)/reports/5_4_eco.eco.txt
 
 $(ECO_FLOW)/7_1_hold.odb: $(ECO_FLOW)/stamps/7_1_hold.sum
@@ -53,15 +53,7 @@ $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.slow.spef $(EC
 $(ECO_FLOW)/stamps/6_final_gds.sum: flow/check_gds.py $(ECO_FLOW)/6_final.odb
 
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/stamps/6_final_gds.sum
-	mkdir -p $(ECO_FLOW)/stream
-	rm -f $(ECO_FLOW)/6_final.new.gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(ECO_FLOW)/stream/asap7.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_FLOW)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=upupa_rvb -rd in_def=$(ECO_FLOW)/6_final.def \
-		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(ECO_FLOW)/6_final.new.gds -rd tech_file=$(ECO_FLOW)/stream/asap7.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/6_final_gds.log 2>&1
-	$(PYTHON_EXE) flow/check_gds.py $(ECO_FLOW)/6_final.new.gds $(ECO_FLOW)/6_final.def 2>&1 | tee -a $(ECO_FLOW)/logs/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
-	mv $(ECO_FLOW)/6_final.new.gds $@
+	$(call GDS_RECIPE,$(ECO_FLOW))
 
 # VIEWS
 
@@ -69,18 +61,7 @@ $(ECO_FLOW)/stamps/views.sum: flow/views.tcl $(ECO_COMMON) $(ECO_FLOW)/6_final.o
 	constraints/upupa_rvb.shift.sdc
 
 $(ECO_VIEWS)/upupa_rvb.lef: $(ECO_FLOW)/stamps/views.sum
-	mkdir -p $(ECO_VIEWS)
-	for corner in slow fast; do \
-		FLOW_DIR=$(ECO_FLOW) STAGE_INPUT=$(ECO_FLOW)/6_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(ECO_VIEWS) \
-			EXTRACT_SPEF=$(ECO_FLOW)/6_final.$$corner.spef \
-			$(OPENROAD_RUN) flow/views.tcl > $(ECO_FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)/upupa_rvb.gds
-	cp $(ECO_FLOW)/6_final.v $(ECO_VIEWS)/upupa_rvb.v
-	cp $(ECO_FLOW)/6_final.slow.spef $(ECO_VIEWS)/upupa_rvb.slow.spef
-	cp $(ECO_FLOW)/6_final.fast.spef $(ECO_VIEWS)/upupa_rvb.fast.spef
-	cp constraints/upupa_rvb.func.sdc constraints/upupa_rvb.shift.sdc $(ECO_VIEWS)/
-	test -s $(ECO_VIEWS)/upupa_rvb_slow.lib && test -s $(ECO_VIEWS)/upupa_rvb_fast.lib && test -s $@
+	$(call VIEWS_RECIPE,$(ECO_FLOW),$(ECO_VIEWS))
 
 eco-views: $(ECO_VIEWS)/upupa_rvb.lef
 
@@ -91,14 +72,17 @@ eco: $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)/upupa_rvb.lef $(ECO_FLOW)/reports/scan
 # The project's checks read the ECO's database, netlist, views and scan chains through the same variables.
 ECO_CHECKS = FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_DIR)/checks FOUR_STATE_NETLIST=$(ECO_FLOW)/6_final.v
 
-# The faulty copy takes the wire off the clock trunk's first net after the snapshot. The guard must name it. The target
-# names no file as a prerequisite, since the checks run with FLOW_DIR set to the ECO's folder, where the flow's rules
-# would build the whole design again.
+# WIRE GUARD FAULT
+
+# The faulty copy takes the wire off the clock trunk's first net after the snapshot, and the guard must name that net.
+# It runs on either layout's final database. The target names no file as a prerequisite, since the checks run with
+# FLOW_DIR set to the ECO's folder, where the flow's rules would build the whole design again.
 check-wire-guard-fault:
-	test -s $(ECO_FLOW)/6_final.odb
-	mkdir -p $(ECO_DIR)/checks
-	! CHECK_DATABASE=$(ECO_FLOW)/6_final.odb GUARD_REPORT=$(ECO_DIR)/checks/wire_guard_fault.txt \
-		openroad -exit -no_splash -threads 4 eco/wire_guard_fault.tcl > $(ECO_DIR)/checks/wire_guard_fault.log 2>&1
-	grep -q '^unrouted clknet_port' $(ECO_DIR)/checks/wire_guard_fault.txt
-	grep -q '^WIRE GUARD FAIL' $(ECO_DIR)/checks/wire_guard_fault.txt
-	@echo "wire_guard rejected the database whose clock trunk lost its wire"
+	test -s $(FLOW_DIR)/6_final.odb
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/wire_guard_fault.txt
+	! CHECK_DATABASE=$(FLOW_DIR)/6_final.odb GUARD_REPORT=$(CHECKS_DIR)/wire_guard_fault.txt \
+		openroad -exit -no_splash -threads 4 eco/wire_guard_fault.tcl > $(CHECKS_DIR)/wire_guard_fault.log 2>&1
+	grep '^unrouted clknet_port' $(CHECKS_DIR)/wire_guard_fault.txt
+	grep '^WIRE GUARD FAIL' $(CHECKS_DIR)/wire_guard_fault.txt
+	@echo "wire_guard rejected $(FLOW_DIR)/6_final.odb with the clock trunk's wire taken off"

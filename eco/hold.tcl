@@ -1,6 +1,6 @@
 source flow/vt_common.tcl
 source flow/gate.tcl
-source eco/wire_guard.tcl
+source flow/reroute.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.10
@@ -213,7 +213,6 @@ foreach row $left {
 lappend report [format "%s  %d hold buffers" [timing_line "hold buffers"] [llength $buffers]]
 
 set markers_found 0
-set reroute_lines {}
 if {[llength $buffers]} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set fill_removed 0
@@ -250,60 +249,16 @@ if {[llength $buffers]} {
 
     # REROUTE
 
-    set wires_before [wire_snapshot]
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-
-    # The detailed router reads routed wires back without their rule and taper marks. It then finds the clock trunk's
-    # double spacing broken at pin access shapes that were routed at the default spacing, and reroutes them: in trial
-    # eco-5 that left the trunk's first net open, with no message. The rule is taken off every untouched net for the
-    # reroute and put back afterwards.
-    set ruled_nets {}
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
-            dict set ruled_nets $net [$net getNonDefaultRule]
-            $net setNonDefaultRule NULL
-        }
-    }
     set violations $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $violations -droute_end_iter 30 -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        # DRT-1231 names a pin without an access point, often on a net that was not touched. That net loses its wires
-        # and the router starts again, at most four times.
-        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-            error "detailed routing in the hold ECO failed: $message"
-        }
-        set net [[[db_inst [string map {\\ {}} [file dirname $pin_name]]] findITerm [file tail $pin_name]] getNet]
-        lappend reroute_lines "DRT-1231 on $pin_name: net [$net getName] loses its wires, attempt [expr {$attempt + 1}]"
-        dict set touched [$net getName] 1
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    dict for {net rule} $ruled_nets {
-        $net setNonDefaultRule $rule
-    }
-    lappend reroute_lines "clock rule off [dict size $ruled_nets] nets during the reroute"
-
-    # Every net that changed, every touched net and every clock net must still join its pins.
     set guard_report $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).wire_guard.txt
-    set guard_problems [wire_guard $wires_before [dict keys $touched] {CLOCK} $guard_report]
-    lappend reroute_lines [lindex [split [read_file $guard_report] \n] 0] [lindex [split [string trim [read_file $guard_report]] \n] end]
-    if {$guard_problems} {
-        write_report $::env(STAGE_NAME).eco.txt [concat $report $reroute_lines]
-        error "the wire guard found $guard_problems problems after the reroute, see $guard_report"
+    set outcome [reroute_nets [dict keys $touched] $violations $guard_report]
+    if {[dict get $outcome problems]} {
+        write_report $::env(STAGE_NAME).eco.txt [concat $report [dict get $outcome lines]]
+        error "the wire guard found [dict get $outcome problems] problems after the reroute, see $guard_report"
     }
     set markers_found [regexp -all -line {^\s*violation type:} [read_file $violations]]
-    lappend report "reroute of [dict size $touched] nets: $markers_found routing violations, $::env(ECO_FOUND_VIOLATIONS) before"
-    lappend report {*}$reroute_lines
+    lappend report "reroute of [llength [dict get $outcome nets]] nets: $markers_found routing violations, $::env(ECO_FOUND_VIOLATIONS) before"
+    lappend report {*}[dict get $outcome lines]
     if {$markers_found > $::env(ECO_FOUND_VIOLATIONS)} {
         write_report $::env(STAGE_NAME).eco.txt $report
         error "the hold ECO's reroute left $markers_found routing violations, more than the $::env(ECO_FOUND_VIOLATIONS) before it"

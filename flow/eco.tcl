@@ -1,5 +1,6 @@
 source flow/vt_common.tcl
 source flow/gate.tcl
+source flow/reroute.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.10
@@ -97,10 +98,9 @@ puts [join $report \n]
 # RESIZING WITH INCREMENTAL ROUTING
 
 # With ECO_REROUTE=1, slew misses that Vt twins left are repaired by stronger drivers and buffers, and the nets on new,
-# resized or moved cells are routed again together with the nets that detailed routing left with violations. Where the
-# router stops with DRT-1231 (a pin without an access point) on a net that was not touched, that net loses its wires too
-# and the router starts again, at most four times. A reroute that leaves more routing violations than it found stops the
-# stage, and flow/flow.mk then runs it again with ECO_NO_ROUTE set, which keeps only the Vt twins.
+# resized or moved cells are routed again together with the nets that detailed routing left with violations. A reroute
+# that the wire guard rejects, or that leaves more routing violations than it found, stops the stage, and flow/flow.mk
+# then runs it again with ECO_NO_ROUTE set, which keeps only the Vt twins.
 set markers $found_markers
 set drc_nets {}
 foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]] {
@@ -112,14 +112,13 @@ foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]
         error "net $name of $drc_report is not in the database"
     }
     if {![$net isSpecial]} {
-        dict set drc_nets $name $net
+        dict set drc_nets [$net getName] $net
     }
 }
-# With ECO_REROUTE=1 (flow/flow.mk's default) the nets that detailed routing left with violations are routed again, and
-# slew and setup misses take new or resized cells. In run full-7 two violations at x = 146.5 um came out clean when
-# their three nets were routed again (trials eco-4 and eco-5), but the reroute left the clock trunk's first net open at
-# the port buffer's M1 output, and sign-off then failed LVS, parasitics and setup (-0.2 ps); that cause was not found,
-# and only sign-off's LVS shows such an open.
+# In run full-7 two violations at x = 146.5 um came out clean when their three nets were routed again (trials eco-4
+# and eco-5), but the reroute left the clock trunk's first net open at the port buffer's M1 output, and sign-off then
+# failed LVS, parasitics and setup (-0.2 ps). The router had read the trunk's wires back without their clock rule, so
+# the rule now comes off untouched nets for the reroute and the wire guard checks for such opens.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 set new_cells [expr {$reroute && [llength [slew_violators]]}]
 # A setup miss that the Vt twins left, such as run full-10's path into a clock gate's enable (its path all SLVT, the
@@ -183,45 +182,25 @@ if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] &&
             }
         }
     }
+    # Touched nets are routed again at the default rule.
     dict for {name net} $touched {
         if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
     }
     puts "$changed new, resized or moved cells, [dict size $touched] nets to route again"
-    global_route -end_incremental
 
     set violations $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-        # The error's own text names only its code; the pin is in the log.
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $violations -droute_end_iter 30 -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-            error "detailed routing in the ECO failed: $message"
-        }
-        # The database keeps the escapes of bus brackets in instance names, as the log prints them.
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
-        }
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "DRT-1231 names $pin_name, which is on no net"
-        }
-        set net [$iterm getNet]
-        puts "DRT-1231 on $pin_name: net [$net getName] loses its wires, attempt [expr {$attempt + 1}]"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    set guard_report $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).wire_guard.txt
+    set outcome [reroute_nets [dict keys $touched] $violations $guard_report]
+    if {[dict get $outcome problems]} {
+        lappend report {*}[dict get $outcome lines]
+        write_report $::env(STAGE_NAME).eco.txt $report
+        error "the wire guard found [dict get $outcome problems] problems after the reroute, see $guard_report"
     }
     set markers [regexp -all -line {^\s*violation type:} [read_file $violations]]
-    lappend report "reroute of [dict size $touched] nets: $markers routing violations, $found_markers before"
+    lappend report "reroute of [llength [dict get $outcome nets]] nets: $markers routing violations, $found_markers before"
+    lappend report {*}[dict get $outcome lines]
     # On the routed database of run full-2 a reroute of 8 nets ended with 106 violations against the 6 it started from.
     if {$markers > $found_markers} {
         puts [join $report \n]

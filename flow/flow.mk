@@ -124,11 +124,12 @@ $(FLOW_DIR)/reports/vt_mix.txt $(FLOW_DIR)/reports/leakage.txt: $(FLOW_DIR)/5_3_
 
 # ECO round on the routed database: Vt twins for the last setup, hold and slew misses, then, with ECO_REROUTE=1, stronger
 # drivers or buffers with incremental routing. Should the reroute fail or leave more routing violations than it found,
-# the stage runs once more without it and passes the Vt-only result on, its gate file naming what is left. On run
-# full-2's database the reroute left 104 violations where it found 6 (trial eco-1), on run full-6's 118 where it found
-# none (trial eco-2), and on run full-7's it cleared two but opened the clock trunk (trial eco-5). On run full-10's it
-# sized two drivers of the one setup miss and routed their 6 nets clean (trial eco-6), so it is on by default.
-$(FLOW_DIR)/stamps/5_4_eco.sum: flow/eco.tcl $(VT_COMMON) $(FLOW_DIR)/5_3_leakage.odb
+# the stage runs once more without it and passes the Vt-only result on, its gate file naming what is left. A reroute
+# that the wire guard rejects counts as failed. On run full-2's database the reroute left 104 violations where it found
+# 6 (trial eco-1), on run full-6's 118 where it found none (trial eco-2), and on run full-7's it cleared two but opened
+# the clock trunk (trial eco-5). On run full-10's it sized two drivers of the one setup miss and routed their 6 nets
+# clean (trial eco-6), so it is on by default.
+$(FLOW_DIR)/stamps/5_4_eco.sum: flow/eco.tcl flow/reroute.tcl eco/wire_guard.tcl $(VT_COMMON) $(FLOW_DIR)/5_3_leakage.odb
 
 ECO_REROUTE ?= 1
 # Eight threads, since the reroute runs the detailed router over the whole block.
@@ -165,16 +166,21 @@ STREAM_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavo
 
 $(FLOW_DIR)/stamps/6_final_gds.sum: flow/check_gds.py $(FLOW_DIR)/6_final.odb
 
+# flow folder
+define GDS_RECIPE
+mkdir -p $(1)/stream
+rm -f $(1)/6_final.new.gds
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(1)/stream/asap7.lyt --lef-files $(STREAM_LEFS) --reference-dir $(1)
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=upupa_rvb -rd in_def=$(1)/6_final.def \
+	-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(1)/6_final.new.gds -rd tech_file=$(1)/stream/asap7.lyt \
+	-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_final_gds.log 2>&1
+$(PYTHON_EXE) flow/check_gds.py $(1)/6_final.new.gds $(1)/6_final.def 2>&1 | tee -a $(1)/logs/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+mv $(1)/6_final.new.gds $(1)/6_final.gds
+endef
+
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/6_final_gds.sum
-	mkdir -p $(FLOW_DIR)/stream
-	rm -f $(FLOW_DIR)/6_final.new.gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(FLOW_DIR)/stream/asap7.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=upupa_rvb -rd in_def=$(FLOW_DIR)/6_final.def \
-		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/6_final.new.gds -rd tech_file=$(FLOW_DIR)/stream/asap7.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_final_gds.log 2>&1
-	$(PYTHON_EXE) flow/check_gds.py $(FLOW_DIR)/6_final.new.gds $(FLOW_DIR)/6_final.def 2>&1 | tee -a $(FLOW_DIR)/logs/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
-	mv $(FLOW_DIR)/6_final.new.gds $@
+	$(call GDS_RECIPE,$(FLOW_DIR))
 
 # The project's clock report on the tree and on the global route, kept as a record of the stage. Misses stand in the
 # report; the check itself (make check-clock) reads the final layout.
@@ -196,19 +202,24 @@ VIEW_DIR = build/views
 $(FLOW_DIR)/stamps/views.sum: flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds \
 	constraints/upupa_rvb.shift.sdc
 
+# flow folder, views folder
 # Each Liberty view is written in a session with its corner alone.
+define VIEWS_RECIPE
+mkdir -p $(2) $(1)/logs
+for corner in slow fast; do \
+	FLOW_DIR=$(1) STAGE_INPUT=$(1)/6_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(2) EXTRACT_SPEF=$(1)/6_final.$$corner.spef \
+		$(OPENROAD_RUN) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || exit 1; \
+done
+cp $(1)/6_final.gds $(2)/upupa_rvb.gds
+cp $(1)/6_final.v $(2)/upupa_rvb.v
+cp $(1)/6_final.slow.spef $(2)/upupa_rvb.slow.spef
+cp $(1)/6_final.fast.spef $(2)/upupa_rvb.fast.spef
+cp constraints/upupa_rvb.func.sdc constraints/upupa_rvb.shift.sdc $(2)/
+test -s $(2)/upupa_rvb_slow.lib && test -s $(2)/upupa_rvb_fast.lib && test -s $(2)/upupa_rvb.lef
+endef
+
 $(VIEW_DIR)/upupa_rvb.lef: $(FLOW_DIR)/stamps/views.sum
-	mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
-	for corner in slow fast; do \
-		STAGE_INPUT=$(FLOW_DIR)/6_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) EXTRACT_SPEF=$(FLOW_DIR)/6_final.$$corner.spef \
-			$(OPENROAD_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/upupa_rvb.gds
-	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/upupa_rvb.v
-	cp $(FLOW_DIR)/6_final.slow.spef $(VIEW_DIR)/upupa_rvb.slow.spef
-	cp $(FLOW_DIR)/6_final.fast.spef $(VIEW_DIR)/upupa_rvb.fast.spef
-	cp constraints/upupa_rvb.func.sdc constraints/upupa_rvb.shift.sdc $(VIEW_DIR)/
-	test -s $(VIEW_DIR)/upupa_rvb_slow.lib && test -s $(VIEW_DIR)/upupa_rvb_fast.lib && test -s $@
+	$(call VIEWS_RECIPE,$(FLOW_DIR),$(VIEW_DIR))
 
 views: $(VIEW_DIR)/upupa_rvb.lef
 
