@@ -1,6 +1,3 @@
-# Spare cells for metal-only ECOs, placed in islands after global placement (the specification's floorplan section).
-# Logic islands follow the placed cells, so they are denser where the logic is; edge islands then cover the rest of the
-# core sites within the distance rule. Names: spare_<island>_<type>_<n>, and spare_<island>_tie_<n> for the tie cells.
 source flow/common.tcl
 source flow/spare_plan.tcl
 open_stage
@@ -177,6 +174,9 @@ puts "[llength $islands] islands, $edge of them edge islands"
 
 # CELLS
 
+# Names are spare_<island>_<type>_<n>, spare_<island>_tie_<n> for the tie cells and spare_<island>_low_<n> for their
+# nets. A net may not share its cell's name, because the netlist then declares one name twice.
+
 # An island's cells fill rows of at most 3 um, starting from the row nearest its centre and taking the next nearest
 # rows that span the island's width.
 set island_width [expr {round(3.0 * $units)}]
@@ -239,7 +239,7 @@ foreach island $islands {
     set ties {}
     for {set n 0} {$n < ($inputs + $::spare_inputs_per_tie - 1) / $::spare_inputs_per_tie} {incr n} {
         set tie [odb::dbInst_create $block $tie_master spare_${name}_tie_$n]
-        set net [new_net spare_${name}_tie_$n]
+        set net [new_net spare_${name}_low_$n]
         [$tie findITerm L] connect $net
         lappend untouchable $tie
         lappend ties $net
