@@ -2,7 +2,7 @@ include = "signoff/upupa_rvb.limits.toml"
 name = "upupa_rvb-eco"
 design = "design.json"
 
-# The hold ECO on release 1.1's final database (eco/hold.tcl). Modes, port budgets, macros, scan and faults are those
+# The hold ECO on the frozen design's final database (eco/hold.tcl). Modes, port budgets, macros, scan and faults are those
 # of signoff/upupa_rvb.toml.
 [files]
 synth = "build/flow/1_synth.v"
