@@ -122,11 +122,16 @@ foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 set new_cells [expr {$reroute && [llength [slew_violators]]}]
 # A setup miss that the Vt twins left, such as run full-10's path into a clock gate's enable (its path all SLVT, the
-# gate's flavour kept by the Vt plan), takes stronger drivers or buffers from repair_timing, then a hold repair should
-# that have broken hold. Setup margin 2 ps: the final stage's timer read run full-9's worst setup as sign-off did (+3.2 ps).
+# gate's flavour kept by the Vt plan), takes stronger drivers or buffers from repair_timing. Setup margin 2 ps: the final
+# stage's timer read run full-9's worst setup as sign-off did (+3.2 ps).
 set eco_setup_margin 2.0
 set sized [expr {$reroute && [sta::worst_slack -scene slow -max] < 0}]
-if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] && !$new_cells && !$sized)} {
+# A hold miss that no slower twin mends takes hold buffers. In trial spare-2 the chain heads behind scan_in[6] read
+# +10 ps at global route and -11.9 ps at FF once routed, on paths of RVT buffers, which have no slower twin. The 3 ps
+# margin covers the 1.9 to 2.6 ps by which this timer read FF hold better than sign-off on release 1.1.
+set eco_hold_margin 3.0
+set held [expr {$reroute && [worst_hold] < 0}]
+if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] && !$new_cells && !$sized && !$held)} {
     lappend report "no reroute: ECO_REROUTE is off, nothing is left for it, or it was refused before"
     refill
 } else {
@@ -144,10 +149,10 @@ if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] &&
     if {$sized} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -max_passes 20
         lappend report [format "%s  after setup sizing" [status_line "sized"]]
-        if {[worst_hold] < 0} {
-            repair_timing -hold -hold_margin 1.0
-            lappend report [format "%s  after hold repair" [status_line "hold repair"]]
-        }
+    }
+    if {[worst_hold] < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+        lappend report [format "%s  after hold repair" [status_line "hold repair"]]
     }
 
     # Cells that kept their master and place are locked, so legalization moves only new and resized ones.
