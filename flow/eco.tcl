@@ -146,6 +146,40 @@ if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] &&
     if {$new_cells} {
         repair_design -slew_margin 0
     }
+
+    # Far loads of a long net can exceed the slew limit while its driver's slew is low, and repair_design does not
+    # act on them. In trial spare-2 seven loads of net9916 read up to 326 ps at SS with 93 ps at its driver. Each such
+    # net gets a buffer halfway between its driver and those loads, which then drives them.
+    set far_loads {}
+    foreach pin_name [slew_violators] {
+        set pin [get_pins $pin_name]
+        if {[get_property $pin direction] eq "input"} {
+            dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin_name
+        }
+    }
+    set slew_buffers 0
+    set units [$block getDbUnitsPerMicron]
+    dict for {net_name pin_names} $far_loads {
+        set driver [[sta::sta_to_db_net [get_nets $net_name]] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] -> driver_x driver_y
+        set load_x 0.0
+        set load_y 0.0
+        foreach pin_name $pin_names {
+            lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] -> x y
+            set load_x [expr {$load_x + $x / [llength $pin_names]}]
+            set load_y [expr {$load_y + $y / [llength $pin_names]}]
+        }
+        set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
+        incr slew_buffers
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $pin_names] -location $location \
+            -buffer_name eco_slew_$slew_buffers -net_name eco_slew_$slew_buffers
+    }
+    if {$slew_buffers} {
+        lappend report [format "%s  %d buffers at far loads (parasitics of their nets are estimates)" [status_line "far loads"] $slew_buffers]
+        set sized [expr {$sized || [sta::worst_slack -scene slow -max] < 0}]
+    }
+
     if {$sized} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -max_passes 20
         lappend report [format "%s  after setup sizing" [status_line "sized"]]
