@@ -93,7 +93,9 @@ proc data_path_cells {pin_name} {
         error "no startpoint for $pin_name"
     }
     set cells {}
-    set in_data 0
+    # A path from an input port (a chain head behind scan_in) has no launch flop, so its data path starts at once.
+    set from_port [expr {[llength [get_ports -quiet $start]] > 0}]
+    set in_data $from_port
     foreach line [split $text \n] {
         if {[string match "*data arrival time*" $line]} break
         if {![regexp {[\^v] (\S+)/(\S+) \((\S+)\)$} $line -> inst_name pin master]} continue
@@ -104,7 +106,7 @@ proc data_path_cells {pin_name} {
             lappend cells $inst_name
         }
     }
-    if {![llength $cells]} {
+    if {![llength $cells] && !$from_port} {
         error "no data path cells found for $pin_name"
     }
     return $cells

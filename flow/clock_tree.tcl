@@ -16,19 +16,6 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# SPARE FLOP CLOCK PINS
-
-# With the spare flops on clk, the tree builder balanced every register to the edge islands' single flops in the pin
-# channels: the mean arrival rose by 10 ps and the ingress port registers came 51 ps early (trial spare-2). Their clock
-# pins leave the net too, and each island's flops take a buffer of their own once the tree is built.
-set spare_flops {}
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_([a-z0-9]+)_dff_\d+$} [$inst getName] -> island]} {
-        dict lappend spare_flops $island $inst
-        [$inst findITerm CLK] disconnect
-    }
-}
-
 # CLOCK TREE
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 to M7, where M5 has about 19.
@@ -156,65 +143,6 @@ foreach {sram net} $srams {
     $pin connect $output
     puts [format "%s clk from %s through %s, clock gate %.1f um away" [$sram getName] [$parent getName] [$buffer getName] \
         [expr {$best_distance / double($units)}]]
-}
-
-# Each island's buffer hangs on the clock net of the nearest register whose clock is not gated, as the tree built it.
-proc free_running {net} {
-    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "clk"} {
-                return 1
-            }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-set free_flops {}
-foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {[free_running $net]} {
-        lassign [$inst getLocation] x y
-        lappend free_flops [list $x $y $net]
-    }
-}
-set spare_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-dict for {island flops} $spare_flops {
-    set x 0
-    set y 0
-    foreach flop $flops {
-        lassign [$flop getLocation] flop_x flop_y
-        incr x [expr {$flop_x / [llength $flops]}]
-        incr y [expr {$flop_y / [llength $flops]}]
-    }
-    set best_distance -1
-    foreach free $free_flops {
-        set distance [expr {abs([lindex $free 0] - $x) + abs([lindex $free 1] - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best_distance $distance
-            set parent [lindex $free 2]
-        }
-    }
-    if {$best_distance < 0} {
-        error "no free-running register for spare island $island"
-    }
-    set buffer [odb::dbInst_create $block $spare_buffer clkbuf_spare_$island]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    set output [odb::dbNet_create $block clknet_spare_$island]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    foreach flop $flops {
-        [$flop findITerm CLK] connect $output
-    }
-    puts [format "spare island %s: %d flops clocked from %s through %s, %.1f um away" $island [llength $flops] \
-        [$parent getName] [$buffer getName] [expr {$best_distance / double($units)}]]
 }
 global_connect
 repair_clock_nets
