@@ -132,6 +132,23 @@ Chain Length Chain Length Chain Length Chain Length
 * Each scan_out is the last flop's output ANDed with scan_en and buffered, so it is low in functional operation.
 * The scan ports have 2 ns outside in shift. In functional mode the scan inputs reach only the deselected scan inputs of the flops and have no budget.
 
+Spare cells
+-----------
+
+Releases 1.1 and 1.2 carry no spare cells. The base flow places them from release 1.3 on, which is not made yet, and the figures below are from trial spare-2 (``runs/spares.rst``). The specification's floorplan section gives the mix, the placement and the distance rule.
+
+* 666 spares and 78 tie cells in 39 islands, about 1% of the placed cells. The 24 logic islands sit among the registers and gates of the centre and the two ends, and 15 edge islands cover the pin channels, the strip along the north edge and the rows beside PL0 and PL1.
+* Each logic island has two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1 and AO22x1, and two SDFHx2 flops, all RVT. An edge island has one of each type.
+* Every core site has a spare of each type within 37 um (Manhattan), which keeps the wire that a fix adds within about 89 ps at SS. The island table is ``doc/spare_islands.rst``, and ``make check-spares`` checks the final layout.
+* Spares are named ``spare_<island>_<type>_<n>``. Their inputs are on the island's tie nets ``spare_<island>_low_<n>`` (TIELOx1) and their outputs are open. The gates and tie cells are dont_touch.
+* The spare flops are on the clock tree and in the scan chains like the design's own, with D tied low.
+
+A metal-only ECO changes wires and vias only, and every instance keeps its master and place:
+
+* Pick the nearest spare of each type that the fix needs, by name or from the island table.
+* Cut each input that the fix uses from its tie net and route it to the logic, and route the output to its loads. Inputs that the fix does not use stay tied. A spare flop keeps its clock, scan enable and chain, so only D and the loads of QN change.
+* Take the dont_touch mark off the gates that the fix uses, route the touched nets again on the final database, and sign off with the base layers held (``[frozen]``).
+
 Power
 -----
 

@@ -36,6 +36,9 @@ full-13   5331c4c  GDS, sign-off   +3.3     0          +28.4 / +2.7     0       
 hold-1    (eco)    hold ECO, s-o   +3.3     0          +28.4 / +7.4     n/a       0     8,688, 58.1%
 hold-3    90560bb  hold ECO, s-o   +2.6     0          +28.4 / +10.0    n/a       0     8,689, 58.1%
 full-14   79aaea6  hold ECO, s-o   +2.6     0          +28.4 / +10.0    0         0     8,689, 58.1%
+spare-1   cb87b36  GDS, sign-off   +3.7     0          +18.6 / +3.0     0         0     8,652, 58.5%
+spare-2   51eef74  GDS, sign-off   +2.9     0          +19.3 / +3.2     0         0     8,658, 58.5%
+spare-3   (tree)   clock tree      -1.1     -1.9       +29.4 / +9.9     n/a       n/a   n/r
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -47,6 +50,7 @@ Records:
 * ``closure.rst``: the trials ``leaf-a`` to ``leaf-h`` (clock leaves, port-register latency and scan order, to global route on ``full-6``'s placement), ``vt-3`` and ``eco-2`` to ``eco-5`` (Vt stages and ECO on routed databases) and the closure run ``full-7``.
 * ``closure_2.rst``: the trials ``cts-1``, ``cts-2`` (port registers and their leaves, to global route on ``full-7``'s placement), ``pdn-1`` (the M5 strap pair, to global route) and ``vt-4``, ``vt-5`` (Vt stages on routed databases), and the runs ``full-8`` to ``full-12``.
 * ``closure_3.rst``: the trial ``eco-6`` (setup sizing in the ECO stage, on ``full-10``'s routed database) and the run ``full-13``, release 1.1.
+* ``spares.rst``: spare cells in the base flow, the trials ``spare-1`` to ``spare-3`` and the CTS experiments on their clocking.
 * ``hold_eco.rst``: the hold ECO on release 1.1's final database, the trials ``hold-1`` to ``hold-3``, the cause of trial ``eco-5``'s open clock trunk, and the run ``full-14``, release 1.2.
 
 ``full-4``: slack from its sign-off run, after the Vt repair of e2a012c (the path-based version); it ran at the lowest priority beside ``full-6``. ``full-1`` and ``leaf-1``: slack and area are at global route, DRC is the detailed router's count when the stage stopped. ``full-3`` and ``full-6``: as ``full-2``, but slack from the sign-off run (``full-6``: the flow's own extraction read +5.6 ps), with area from the project's utilization check (``full-6`` ran from ebff16e up to detailed routing and from 088dd4b after it) and TNS from the sign-off run (``full-3``: -1.09 ns over 68 endpoints). ``full-2``: slack is extracted at the final database, DRC is the router's count, and area is the sign-off figure without fill (the stage report counts fill: 19,031.8 um2).
@@ -58,5 +62,7 @@ Records:
 ``eco-6``: a copy of ``full-10``'s build folder with the ECO stage and everything after it run again at the flow files of 7406067, figures from its sign-off run (which failed only ``rebuilt``, since the committed views were still ``full-9``'s). ``full-13``: fresh clone of 5331c4c, ``make signoff RECORD=1`` with no change during the run, figures from its sign-off run, area from the project's utilization check with taps (``closure_3.rst``).
 
 ``hold-1`` and ``hold-3``: a copy of ``full-13``'s build folder with ``make eco`` (``hold-1``: the ECO script before it was committed, at a 9 ps target) and the ECO's sign-off configuration; slack from that sign-off, area from sign-off's cell area with the taps. ``hold-2`` stopped in its own stage and is not a row (``hold_eco.rst``). ``full-14``: fresh clone of 90560bb, stopped in detailed routing by a script of ours and resumed from a fresh clone of 79aaea6 at the same path with the same build folder; ``make signoff`` with no change from there on, slack from the ECO's sign-off run (the frozen design's sign-off repeated ``full-13``), area as ``hold-3``; release 1.2 (``hold_eco.rst``, ``release.rst``).
+
+``spare-1`` to ``spare-3``: working folders with ``full-14``'s build copied up to global placement (``spare-3``: up to ``spare-2``'s stitched placement), ``make`` in a clone of the commit named with the copied stages' stamps renewed; ``spare-1``'s ECO stage from 4f8febf and its sign-off on a copy with the tie nets renamed, ``spare-2``'s ECO stage from c90499f; slack and area from their sign-off runs (both failed, ``spares.rst``), ``spare-3``'s from its clock-tree stage report (``runs/spares.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

@@ -120,7 +120,7 @@ check-spares-fault:
 
 # The table goes to the document only once docutils reads it without a warning.
 spare-table:
-	CHECK_DATABASE=$(CHECK_DATABASE) SPARE_RUN=$(SPARE_RUN) SPARE_TABLE=doc/spare_islands.rst.new \
+	CHECK_DATABASE=$(CHECK_DATABASE) SPARE_RUN="$(SPARE_RUN)" SPARE_TABLE=doc/spare_islands.rst.new \
 		$(CHECK_OPENROAD) scripts/spare_table.tcl
 	python3 -c 'import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), \
 		settings_overrides={"halt_level": 2, "report_level": 2})' doc/spare_islands.rst.new

@@ -1,0 +1,155 @@
+Spare cells in the base layout
+==============================
+
+We put spare cells into the base flow so that a later functional fix can be made in the metal and via layers alone. A
+flow stage after global placement (``flow/spares.tcl``, stage ``3_1_spares``) places logic islands at the medians of 24
+equal-count groups of placed cells and edge islands wherever rows are left further than 32 um from an island, ties
+every spare input through the island's own TIELO cells and leaves the outputs open. The gates and tie cells are
+dont_touch, the flops are clocked from ``clk`` and join the scan chains. The specification's floorplan section gives
+the mix and the 37 um distance rule, and ``make check-spares`` checks them on the final layout.
+
+No release 1.3 was made in this pass. Three trials ran from run ``full-14``'s global placement, which the flow files
+before the spare stage did not change. The base with spares met setup and hold, routed clean and passed every
+sign-off check but three in trial ``spare-2``: the port-register skew, the slew limit at seven pins, and the committed
+views (still release 1.1's). The flow ECO now clears the slew miss on that database, and the port skew is open.
+
+Trials
+------
+
+All three are working folders with run ``full-14``'s build copied up to global placement (``spare-3``: up to the
+stitched placement of ``spare-2``), driven by ``make`` in a clone of the commit named, with the stamps of the copied
+stages renewed.
+
+========= ======== ============================================================================================
+Trial     Commit   What it tried and how far it went
+========= ======== ============================================================================================
+spare-1   cb87b36  first spare stage, through GDS and views; ECO stage of 4f8febf; sign-off on a renamed copy
+spare-2   51eef74  spare stage as committed, through GDS, sign-off and project checks; ECO stage of c90499f
+spare-3   (tree)   spare flops off ``clk`` during the tree, each island on its own buffer; stopped after CTS
+========= ======== ============================================================================================
+
+Trial spare-1
+~~~~~~~~~~~~~
+
+652 spares and 76 tie cells in 38 islands (24 logic, 14 edge). Legalization moved the spares by 0.33 um on average and
+1.78 um at most. Global route read +3.4 ps of setup (run ``full-14``: +10.8 ps), and detailed routing ended at 0
+violations after 17 iterations (``full-14``: 20). After the Vt stages the design missed setup by 3.5 ps and hold at FF
+by 3.6 ps, and the ECO stage closed both (setup sizing, then hold buffers, 15 nets routed again with the clock rule off,
+wire guard passed):
+
+::
+
+    sized            setup slow     3.7 ps  hold slow    16.0 ps  hold fast    -3.5 ps  0 pins over max slew  after setup sizing
+    hold repair      setup slow     3.7 ps  hold slow    18.6 ps  hold fast     3.0 ps  0 pins over max slew  after hold repair
+    reroute of 15 nets: 0 routing violations, 0 before
+    WIRE GUARD PASS
+
+Two faults of the first spare stage showed up here:
+
+* Sign-off's netlist reader stopped on ``spare_edge0_tie_0``, which named both a tie cell and its net, so the written
+  netlist declared it twice. The four-state and scan simulations failed to compile the netlist for the same reason.
+  Tie nets are now ``spare_<island>_low_<n>``. On a copy with the nets renamed, sign-off passed every check but
+  ``rebuilt`` and ``record`` (29 passed): setup +3.7 ps, hold +18.6 ps at SS, +13.5 ps at TT and +3.0 ps at FF.
+* ``make check-spares`` found sites in the channel between BEV3 and RV1 40.6 um from the nearest spare of every type,
+  against 37 um. Two edge islands planned there had been placed on the north strip, because a candidate at a segment's
+  west end put the island's left edge outside the segment. Candidates now keep the whole island inside its segment.
+
+Trial spare-2
+~~~~~~~~~~~~~
+
+With both fixes the stage placed 666 spares and 78 tie cells in 39 islands (24 logic, 15 edge). Global route read
++10.1 ps of setup, and detailed routing ended at 0 violations after 22 iterations. Once routed, the chain heads behind
+``scan_in[6]`` and ``scan_in[4]`` read -11.9 ps of hold at FF (+10 ps at global route), on paths of RVT buffers that
+have no slower twin, and the ECO stage did not repair hold unless setup needed sizing. It now repairs hold misses that
+the twins leave, with a 3 ps margin for the flow timer's optimism at FF (c90499f). The stage was stopped before it
+began and run again with that change:
+
+::
+
+    found            setup slow     3.0 ps  hold slow    16.9 ps  hold fast   -11.9 ps  22 pins over max slew  0 routing violations
+    slew             setup slow     3.0 ps  hold slow    16.9 ps  hold fast   -11.9 ps  7 pins over max slew  4 slew drivers to SLVT
+    hold repair      setup slow     3.0 ps  hold slow    19.3 ps  hold fast     3.2 ps  7 pins over max slew  after hold repair
+    GATE MISS 5_4_eco: ... left setup 3.0 ps, hold 3.2 ps, 7 slew pins, 0 routing violations
+
+.. image:: images/spare-2_routed.png
+   :width: 100%
+
+Routed layout of trial ``spare-2``, drawn by ``flow/picture.py`` from its final database: spare and tie cells in
+magenta, enlarged, with the logic islands in the centre and at both ends and the edge islands in the pin channels and
+along the north edge.
+
+Sign-off of the frozen configuration failed three checks:
+
+::
+
+    FAIL  rebuilt      2 of 4 items passed
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 7 pins over; worst _80897_/B1 0.3264 ns (at most 0.32), _80774_/A2 0.326 ns (at most 0.32)
+    FAIL  clocks       9 of 10 items passed
+            fail port_skew/func/SS/clk: 0.056094 ns (at most 0.04445), u_ingress.port_valid$_SDFF_PN0_/CLK at 0.2721, mean 0.3282; 8 of 436 port registers over
+
+Every other check passed, equiv, structure, crossings, LVS and DRC among them. The project's checks agreed: the clock
+report failed the same port skew, and the views check failed hold of ``scan_in`` in the fast view by 0.7 ps (166.8 ps
+needed, 166.1 allowed). The spare check, the four-state and scan simulations (7,700 flops in the chains), the Vt mix
+and every fault target passed. The hold ECO then stopped on a hold path from ``scan_in[6]``, whose data path starts at
+a port.
+
+* **Slew.** The seven pins are far loads of ``net9916`` (a BUFx5 with 25 loads), at 326 ps where its driver reads
+  93 ps. ``repair_design`` does not act on a net whose driver meets the limit, and its two buffers went to other nets.
+  The ECO stage now puts a buffer halfway between the driver and such loads. Run on trial ``spare-2``'s database, it
+  added one buffer and, in the flow's extraction after the reroute, left no pin over the limit (worst 318.9 ps),
+  setup +2.9 ps and hold +3.2 ps at FF. This was not signed off.
+* **Port skew.** The tree came out about 10 ps deeper than in run ``full-14`` (mean arrival 342.9 ps against 333.2 ps
+  before the port step), and the latest port register at 371.5 ps. The port step took off all ten delay buffers to meet
+  the 350 ps limit, and that left ``u_ingress.port_valid`` 51 ps before the mean. Trial ``spare-1`` had passed by
+  0.6 ps in the project's clock report with the same method.
+* **Hold ECO.** It now reads the data path of a path from an input port instead of stopping (f592f98); its rerun on
+  trial ``spare-2``'s database is listed below.
+
+Trial spare-3 and the CTS experiments
+-------------------------------------
+
+To take the spare flops out of the tree's balance, their clock pins left ``clk`` before the tree was built and each
+island's flops hung on a buffer of their own afterwards. Fed from the nearest free-running register's clock net
+(trial ``spare-3``), one ``clk_regs`` leaf took 17 islands at up to 176 um, and the port registers read -12 to +145 ps
+from the mean before the port step and -88 to +58 ps after it. Fed from the nearest clock gate's net, as the SRAMs are, the port registers came 79 ps early (CTS alone, on
+trial ``spare-2``'s placement). Both were worse than trial ``spare-2``, and the flow went back to clocking the spare
+flops from ``clk`` through the tree builder.
+
+Before and after
+----------------
+
+Release 1.2 is run ``full-14``. Trial ``spare-2``'s figures are from its sign-off run of the frozen configuration,
+before the ECO's slew fix, and from the project's checks.
+
+============================== ============================ ============================
+Figure                         Release 1.2 (full-14)        Trial spare-2
+============================== ============================ ============================
+Setup at SS                    +2.6 ps (frozen: +3.3 ps)    +2.9 ps
+Hold at SS, TT, FF             +28.4, +19.4, +9.95 ps       +19.3, +10.3, +3.2 ps
+Worst signal slew at SS        0.3198 ns                    0.3264 ns (7 pins over)
+Clock-pin slew at TT           54.0 ps                      47.2 ps
+Latest port register at SS     322.5 ps                     341.3 ps
+Port skew at SS                20.7 ps                      56.1 ps (64.2 ps by sign-off's figure)
+Vt shares (SLVT, RVT)          3.6%, 76.7%                  3.2%, 77.3%
+Power on the workload at TT    52.04 mW                     52.55 mW
+Clock power                    4.07 mW                      4.48 mW
+Utilization (cells and macros) 58.1%                        58.5%
+Placed cells                   58,334                       59,551
+Spare cells, tie cells         none                         666, 78
+============================== ============================ ============================
+
+The hold ECO's ``[frozen]`` figures are not available for the spare base, since its ECO did not complete in trial
+``spare-2``.
+
+Not done and weak points
+------------------------
+
+* Release 1.3 was not made: there is no base with spares that passes sign-off yet, so no run of record was started,
+  and release 1.2 stays the hand-off.
+* The port skew is the open closure item. The spare cells leave the tree about 10 ps deeper, and the port step can
+  only take delay buffers off. The next attempt should delay the early port registers' leaves instead of taking
+  every delay buffer off.
+* The far-load buffer and the hold repair in the ECO stage were run on trial ``spare-2``'s database only, and judged by
+  the flow's own extraction, not by sign-off.
+* Trial ``spare-2``'s clock power rose by 0.41 mW over run ``full-14``, for 63 spare flops and the deeper tree.

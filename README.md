@@ -14,9 +14,13 @@ Upupa-RVB is the range-view to bird's-eye-view scatter unit of a multi-view lida
 | 1.1 | 255735a | full-13 | SIGNOFF PASS (`make signoff` and `signoff run --release` at 255735a in run full-13's build folder) | none |
 | 1.0 | 41295cb | full-7 | SIGNOFF OPEN (`signoff run --release`: SIGNOFF FAIL) | routing, lvs, clocks, electrical |
 
+Each release is rebuilt from its own commit: a fresh clone checked out at the commit in the table, an empty `build/`, and `make signoff` (release 1.1: the frozen configuration; release 1.2: the same, then the hold ECO and its configuration). Later commits change neither, since every stage reads only the files of the checkout it runs in.
+
 Release 1.2 is release 1.1 with a hold ECO on its final database (`eco/`), which gives every hold endpoint at least 6 ps at every corner for the SoC's flat timing. Its hand-off views are in `eco/views/`; release 1.1's stay in `views/`. Release 1.1 is the first signed-off hand-off: the layout and views of run full-13 with no flow, constraint or RTL change. The release notes are in `runs/release.rst`, and the ECO's record in `runs/hold_eco.rst`.
 
 ## Status
+
+**Main is ahead of the releases: its flow puts spare cells into the base layout, and release 1.3 is not made yet.** A stage after global placement (`flow/spares.tcl`) places 666 spare cells and 78 tie cells in 39 islands for metal-only ECOs, and `make check-spares` checks them on the final layout (`runs/spares.rst`). In trial spare-2 (from run full-14's global placement at 51eef74) the base with spares met setup (+2.9 ps) and hold (+3.2 ps at FF), routed clean and passed every sign-off check but three: the port-register skew (56.1 ps against 44.45 ps at SS), 7 pins over the slew limit (326.4 ps against 320 ps) and `rebuilt` (the committed views are still release 1.1's). The flow's ECO stage now buffers those far loads (318.9 ps in the flow's extraction on that database, not yet signed off). The port skew is open, and these three stand in `signoff/pending`. Release 1.2 stays the hand-off until a base with spares signs off.
 
 **Status: SIGNOFF PASS, release 1.2, run full-14 at commit 79aaea6.** Run full-14 is `make signoff` from a fresh clone: started at 90560bb with an empty build folder, stopped during detailed routing by a script of ours, and resumed from a fresh clone of 79aaea6 at the same path with the same build folder, with no change to the checkout from there on (`runs/release.rst`). The frozen design repeated run full-13 and gave **SIGNOFF PASS** (31 passed, record 21 of 21). The hold ECO gave **SIGNOFF PASS** with its own configuration (32 passed: frozen, rebuilt, the 6 ps hold goal and record among them), every project check passed on both layouts, and `signoff run signoff/upupa_rvb_eco.toml --release` in the same folder gave **SIGNOFF PASS**. The ECO took hold at FF from +2.7 to +9.95 ps, and setup from +3.3 to +2.6 ps (`runs/hold_eco.rst`).
 
@@ -47,6 +51,7 @@ Figures of release 1.2 from run full-14 (the hold ECO's sign-off) where the ECO 
 | Power on the workload at TT | recorded | 52.04 mW (estimate: SRAM views are typical only) | `signoff`, run full-13 |
 | Static IR drop | within 3% per rail | 1.10% VDD, 1.19% VSS (estimate) | `signoff`, run full-13 |
 | DRC and LVS | clean | clean in both releases | `signoff`, runs full-14 and full-13 |
+| Spare cells (main, not released) | about 1% of the placed cells, every type within 37 um of every core site | 666 spares and 78 tie cells in 39 islands, 63 of them flops; 33.2 um at most; every input tied, every output open, no spare resized | `make check-spares`, trial spare-2 |
 | Hold ECO changes | start cells kept (`[frozen]`) | 4 buffers added, 14 cells to a slower twin, 0 moved or removed, 9 nets rerouted; logic, placement, clock tree, pins, pin order and outline unchanged | `signoff` frozen, run full-14 |
 
 The run table and records are in `runs/` (`runs/hold_eco.rst` for release 1.2, `runs/closure_3.rst` for run full-13). The specification is in `doc/specification.rst`, the port-level behaviour in `doc/interface.rst`, the integration notes for the SoC team in `doc/integration.rst`, the Vt mix and leakage in `doc/vt_leakage.rst`, the review findings in `doc/design_review.rst` and the protocol models in `doc/merge_model.rst`.
@@ -62,6 +67,8 @@ Closed:
 * Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves (the port registers' leaves left as built) and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage (Vt twins, then sized drivers or buffers with the touched nets routed again), final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
 * Sign-off and release 1.1: the `signoff run` of run full-13 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
 * Hold ECO and release 1.2 (`eco/`, `runs/hold_eco.rst`): slower Vt twins and hold buffers on release 1.1's final database, the touched nets routed again with the clock rule off and a wire guard after the reroute, its own sign-off configuration (`signoff/upupa_rvb_eco.toml`, `[frozen]` and a 6 ps hold goal) and views (`eco/views/`). Hold at FF rose from +2.7 to +9.95 ps.
+* Spare cells in the base flow (`flow/spares.tcl`, `runs/spares.rst`): logic islands at the medians of 24 equal-count cell groups, edge islands by cover of the rows, 14 types with the flops clocked and scan-stitched, the 37 um distance rule derived in the specification, the island table (`make spare-table`) and `make check-spares` with its fault target, both passing on trial spare-2 and each fault rejected.
+* The flow's own ECO stage takes the hold ECO's reroute fix (the clock rule off untouched nets, the DRT-1231 restart and the wire guard, from one procedure in `flow/reroute.tcl`), repairs hold misses that the Vt twins leave, and buffers far loads over the slew limit. The GDS and views recipes come from one definition for both layouts, and the wire-guard fault target runs on either.
 * The cause of trial eco-5's open clock trunk: the detailed router reads routed wires back without their rule and taper marks, finds the clock trunk's double spacing broken at pin access shapes, and reroutes the trunk's driver end, dropping 34 um of M6 (`runs/hold_eco.rst`).
 * The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (latest port register 324.0 ps, port registers within 5% of the period of the mean, clock-pin slew at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
 
@@ -69,7 +76,7 @@ Open and weak points:
 
 * The worst signal slew is 0.3198 ns against 0.32 ns and setup +2.6 ps in release 1.2 (+3.3 ps in 1.1), so a small change of the layout can break either. Release 1.1's hold at FF is +2.7 ps, which the SoC's flat timing may not keep; release 1.2 has +9.95 ps.
 * The hold ECO's reroute moved the access stack of the clock port buffer's output net (`clknet_port14675`) by 36 nm even with the clock rule off, which cost 0.7 ps of setup on a path through its two branches; why the router redoes that access was not found. The hold margin inside the SoC was not measured, and why the flow's timer reads hold at the quantizer's column registers 2 ps better than sign-off was not traced.
-* The flow's own ECO stage (`flow/eco.tcl`, reroute on by default) has neither the clock-rule fix nor the wire guard, since release 1.1's flow scripts stay as released; there only sign-off's LVS would show an open like trial eco-5's.
+* Release 1.3 (spares, with the hold ECO on top) is not made. The base with spares misses the port-register skew (56.1 ps against 44.45 ps at SS in trial spare-2): the tree came out about 10 ps deeper, and the port step can only take delay buffers off, which left the ingress port registers 51 ps early. Clocking the spare flops from buffers of their own after the tree made it worse (trial spare-3). The slew fix and the hold repair in the ECO stage are judged by the flow's extraction only, and the hold ECO has not completed on a base with spares.
 * In the slow view the egress outputs meet their budget up to 27.9 fF (bev_tkeep) and 31.4 fF (bev_tdata) against the budget's 10 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
 * Leakage recovery started from the database after the Vt repair at -2.1 ps of setup, not from a timing-clean one, and kept -2.1 ps as its limit; the ECO stage closed the path afterwards.
 * TT cell leakage after recovery is 53.96 uW, against 50.91 uW in run full-9 (SLVT 3.6% against 3.2%). Where the difference comes from was not studied.
@@ -77,7 +84,7 @@ Open and weak points:
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the assertion bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan checks, the floorplan check on a faulty copy, and `signoff run --early` on the placed database. It prints `ci: N passed, N failed`.
+The test command is `bash .ci/run`, which runs `make ci`: the assertion bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and the spare stage with the floorplan checks, the floorplan check on a faulty copy, and `signoff run --early` on the placed database. It prints `ci: N passed, N failed`.
 
 | Target | What it does |
 |---|---|
@@ -89,6 +96,8 @@ The test command is `bash .ci/run`, which runs `make ci`: the assertion bench, `
 | `make checks` | the project's own checks on the final layout |
 | `make route`, `make views` | the back-end stages through GDS, and the hand-off views in `build/views/` |
 | `make eco` | the hold ECO on the final database, with its own final database, GDS and views in `build/eco/` |
+| `make check-spares`, `make check-spares-fault` | the spare cells of the final layout against their plan and the distance rule, and the check on two faulty copies |
+| `make spare-table SPARE_RUN=name` | writes the island table `doc/spare_islands.rst` from the final layout |
 | `make signoff` | rebuilds everything from the RTL through the views and the hold ECO, then the full `signoff` run of each configuration and the own checks on each layout; `RECORD=1` renews `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes. A flow gate (global route within 20 ps of setup, no routing violation left) writes `reports/STAGE.gate.txt` and lets the flow go on to GDS; `FLOW_GATE=strict` stops on a miss instead. The ECO stage routes again the nets that detailed routing left with violations and the nets of cells that it added or sized for slew and setup misses; `make ECO_REROUTE=0` keeps it to Vt twins. `make check-views` compares the hand-off views with the outline and port budgets.
