@@ -351,9 +351,9 @@ unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 # delay buffers nearest clk on every port register's path (runs full-6 and full-7) met the 350 ps of insertion, but the
 # ingress port registers lost two buffers where the egress ones had only one to lose: sign-off then read them 46 ps
 # before the mean arrival. The buffers that come off are now chosen together from the first three of each port path.
-# From the latest port register's insertion that cutting all of them would give, 5 ps are allowed, and within that the set
-# whose port registers lie closest to the mean arrival of all flops is taken. Arrivals are midway between early and late at
-# the slow corner, as sign-off reads them.
+# The latest port register may lie 5 ps above the insertion that cutting all of them would give, or at 335 ps if that is
+# more, and within that the set whose port registers lie closest to the mean arrival of all flops is taken. Arrivals are
+# midway between early and late at the slow corner, as sign-off reads them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -446,6 +446,10 @@ proc port_spread {groups delays cut} {
 
 # Taking a buffer off makes the stage above it drive the buffer's load, so the result falls short of the estimate by up to
 # 10 ps (trial cts-1). A second round starts from the arrivals that the first one left.
+# The 335 ps leave room under the 350 ps limit for the estimate, which falls short by up to 10 ps, and for the growth to
+# sign-off (3.6 ps in trial spare-2). Held within 5 ps of the lowest latest, that trial took off every delay buffer and
+# left the ingress port registers 51 ps early.
+set latest_cap 335.0
 set groups [arrival_groups]
 lassign [port_spread $groups {} {}] mean first last
 puts [format "port registers before: %+.1f to %+.1f ps from the mean arrival %.1f ps, latest %.1f ps" \
@@ -469,7 +473,7 @@ for {set round 1} {$round <= 2} {incr round} {
         dict set delays $buffer [expr {[clock_arrival $buffer Y] - [clock_arrival $buffer A]}]
         dict set all $buffer 1
     }
-    set latest_limit [expr {[lindex [port_spread $groups $delays $all] 2] + 5.0}]
+    set latest_limit [expr {max([lindex [port_spread $groups $delays $all] 2] + 5.0, $latest_cap)}]
     set best ""
     for {set mask 0} {$mask < (1 << [llength $candidates])} {incr mask} {
         set cut {}
