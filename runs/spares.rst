@@ -26,6 +26,8 @@ Trial     Commit   What it tried and how far it went
 spare-1   cb87b36  first spare stage, through GDS and views; ECO stage of 4f8febf; sign-off on a renamed copy
 spare-2   51eef74  spare stage as committed, through GDS, sign-off and project checks; ECO stage of c90499f
 spare-3   (tree)   spare flops off ``clk`` during the tree, each island on its own buffer; stopped after CTS
+spare-4   2e4f74b  port step allowed up to 335 ps for the latest port register; from ``spare-2``'s stitched
+                   placement, through global route, detailed routing still running at this record
 ========= ======== ============================================================================================
 
 Trial spare-1
@@ -116,6 +118,35 @@ from the mean before the port step and -88 to +58 ps after it. Fed from the near
 trial ``spare-2``'s placement). Both were worse than trial ``spare-2``, and the flow went back to clocking the spare
 flops from ``clk`` through the tree builder.
 
+Trial spare-4
+~~~~~~~~~~~~~
+
+The port step chooses which delay buffers to take off the port registers' clock paths. It kept the latest port
+register within 5 ps of the lowest that taking all of them off would give, and only then looked at the spread around
+the mean. In trial ``spare-2`` that took off all ten and left the ingress port registers 51 ps early. The latest may
+now come to 335 ps where that brings the port registers closer to the mean. From the same placement the step took off
+7 of 10 buffers:
+
+::
+
+    port registers before: -11.1 to +28.6 ps from the mean arrival 342.9 ps, latest 371.5 ps
+    round 1 expects -22.9 to +15.8 ps from the mean arrival 316.5 ps, latest 332.3 ps, 7 of 10 delay buffers off
+    round 1 leaves -31.5 to +7.2 ps from the mean arrival 329.5 ps, latest 336.8 ps
+
+At global route (setup +7.1 ps, hold +9.6 ps at FF) the project's clock report read the port registers within the
+window, but the latest close to its limit and one spare flop's clock pin just over the slew limit:
+
+::
+
+    PASS func SS insertion delay at port registers 347.4 ps at most (limit 350), at u_ingress.rv_tready$_SDFF_PP0_/CLK
+    PASS func_ss port registers -32.5 to +17.7 ps from the mean arrival 329.7 ps at 7700 flops (window 44.5), ...
+    FAIL func TT clock-pin slew 60.1 ps at most at spare_edge1_dff_0/CLK (limit 60), 1 of 7708 sink pins over
+
+From global route to sign-off the latest port register grew by 8 ps in trial ``spare-2`` and 3 ps in run ``full-14``,
+so 347.4 ps leaves too little for the 350 ps limit. The hold repair after the tree also stopped early in this trial
+(4 hold buffers and RSZ-0064, where ``spare-2`` inserted 2,628), and the repair at global route closed hold with 133
+buffers. Neither was traced further.
+
 Before and after
 ----------------
 
@@ -147,9 +178,12 @@ Not done and weak points
 
 * Release 1.3 was not made: there is no base with spares that passes sign-off yet, so no run of record was started,
   and release 1.2 stays the hand-off.
-* The port skew is the open closure item. The spare cells leave the tree about 10 ps deeper, and the port step can
-  only take delay buffers off. The next attempt should delay the early port registers' leaves instead of taking
-  every delay buffer off.
+* The port-register clocks are the open closure item. The spare cells leave the tree about 10 ps deeper, and the port
+  step can only take delay buffers off: in trial ``spare-2`` the early side missed the skew window, and in trial
+  ``spare-4`` the late side came within 2.6 ps of the 350 ps limit at global route. The next attempt should find why
+  the tree is deeper, or delay the early port registers' leaves instead of taking buffers off above the late ones.
+* One edge island's flop read 60.1 ps of clock-pin slew at TT at global route in trial ``spare-4`` (limit 60 ps).
+  Edge-island flops sit alone in the pin channels, far from any other clock sink.
 * The far-load buffer and the hold repair in the ECO stage were run on trial ``spare-2``'s database only, and judged by
   the flow's own extraction, not by sign-off.
 * Trial ``spare-2``'s clock power rose by 0.41 mW over run ``full-14``, for 63 spare flops and the deeper tree.
