@@ -118,6 +118,12 @@ from the mean before the port step and -88 to +58 ps after it. Fed from the near
 trial ``spare-2``'s placement). Both were worse than trial ``spare-2``, and the flow went back to clocking the spare
 flops from ``clk`` through the tree builder.
 
+A third CTS experiment on the same placement left the spare flops off every clock net. The tree then came out as in run
+``full-14`` to the picosecond (port registers -10.8 to +21.3 ps from a mean of 333.2 ps, latest 354.5 ps, before the
+port step), against -11.1 to +28.6 ps from 342.9 ps and a latest of 371.5 ps with the spare flops on ``clk``. The
+spare flops as clock sinks are therefore what deepens the tree, and the spare gates and the changed placement are not.
+The experiment was stopped by the scan reordering after the port step, which needs a clock on every scan flop.
+
 Trial spare-4
 ~~~~~~~~~~~~~
 
@@ -178,10 +184,12 @@ Not done and weak points
 
 * Release 1.3 was not made: there is no base with spares that passes sign-off yet, so no run of record was started,
   and release 1.2 stays the hand-off.
-* The port-register clocks are the open closure item. The spare cells leave the tree about 10 ps deeper, and the port
-  step can only take delay buffers off: in trial ``spare-2`` the early side missed the skew window, and in trial
-  ``spare-4`` the late side came within 2.6 ps of the 350 ps limit at global route. The next attempt should find why
-  the tree is deeper, or delay the early port registers' leaves instead of taking buffers off above the late ones.
+* The port-register clocks are the open closure item. The 63 spare flops on ``clk`` leave the tree about 10 ps deeper,
+  and the port step can only take delay buffers off: in trial ``spare-2`` the early side missed the skew window, and in
+  trial ``spare-4`` the late side came within 2.6 ps of the 350 ps limit at global route. Two ways remain to be tried:
+  spare flops with their clock tied off and outside the chains, which a fix connects to a nearby leaf (the ECO's
+  ``[frozen]`` table then lists that flop under its clock-tree exceptions), or spare flops hung on nearby clock nets
+  after the port step instead of before it.
 * One edge island's flop read 60.1 ps of clock-pin slew at TT at global route in trial ``spare-4`` (limit 60 ps).
   Edge-island flops sit alone in the pin channels, far from any other clock sink.
 * The far-load buffer and the hold repair in the ECO stage were run on trial ``spare-2``'s database only, and judged by
