@@ -124,6 +124,11 @@ port step), against -11.1 to +28.6 ps from 342.9 ps and a latest of 371.5 ps wit
 spare flops as clock sinks are therefore what deepens the tree, and the spare gates and the changed placement are not.
 The experiment was stopped by the scan reordering after the port step, which needs a clock on every scan flop.
 
+For the first of the ways left (below), a copy of trial ``spare-2``'s final database had each spare flop's clock, scan
+enable and scan input moved to its island's tie net and the flop taken out of its chain. Sign-off passed structure,
+equiv, crossings and rtl on it. Clocks and constrained could not run, because the extraction of that unrouted copy
+gave a SPEF that the timer did not read, so whether sign-off accepts a register with its clock tied off is not known.
+
 Trial spare-4
 ~~~~~~~~~~~~~
 
