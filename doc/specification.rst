@@ -226,7 +226,7 @@ cells                                   19                14
 
 ASAP7 has no MUX2, so AO22 with a spare inverter serves as one. Every spare is RVT at a middle drive strength and outside the flow's dont-use list. Their inputs are tied low through the island's own TIELO cells (at most 20 inputs a tie cell) and their outputs are left open. The gates and tie cells are dont_touch, so no repair stage sizes, buffers or removes them, and the Vt stages leave every spare at RVT.
 
-The spare flops are clocked and scanned like the design's own. Each is an SDFH on the free-running ``clk`` net before the tree is built, so the tree builder balances it with the other leaves, and it joins a scan chain like any other scan flop, with its D tied low. A fix that uses one therefore changes neither the clock tree nor the chain order, only D and the loads of QN, and the new register is shifted and captured with its chain. The flops cannot be dont_touch, because the tree builder stops on a dont_touch sink. The cost is one clock sink and one chain position for each spare flop, and the scan counts and the scan shift check include them. The 63 spare flops also leave the tree about 10 ps deeper, because the edge islands put single sinks far from the others (trial spare-2), and the port registers' clock latency must absorb that.
+The spare flops are clocked and scanned like the design's own. Each is an SDFH on the free-running ``clk`` net before the tree is built, so the tree builder balances it with the other leaves, and it joins a scan chain like any other scan flop, with its D tied low. A fix that uses one therefore changes neither the clock tree nor the chain order, only D and the loads of QN, and the new register is shifted and captured with its chain. The flops cannot be dont_touch, because the tree builder stops on a dont_touch sink. The cost is one clock sink and one chain position for each spare flop, and the scan counts and the scan shift check include them. The 63 spare flops also leave the tree about 10 ps deeper (trial spare-2, against the same placement with them off the clock), and the port registers' clock latency must absorb that.
 
 Logic islands follow the placed logic. The placed cells are cut by recursive bisection, across the longer side, into 24 groups of equal count, and each group gets a logic island at its median cell, named after the unit that owns most of its flops (``scatter3``, ``egress5``, ``quant0``). A group spans about 25 x 25 um in the centre, so the islands are densest where the registers and control logic are. Edge islands then cover the rest of the rows, the pin channels, the strip along the north edge and the ends beside PL0 and PL1: the rows are sampled every um on every other row, and the candidate site that covers most of the uncovered samples within 32 um becomes an edge island (``edge0`` and on) until every sample is covered.
 
