@@ -351,7 +351,7 @@ unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 # delay buffers nearest clk on every port register's path (runs full-6 and full-7) met the 350 ps of insertion, but the
 # ingress port registers lost two buffers where the egress ones had only one to lose: sign-off then read them 46 ps
 # before the mean arrival. The buffers that come off are now chosen together from the first three of each port path.
-# The latest port register may lie 5 ps above the insertion that cutting all of them would give, or at 335 ps if that is
+# The latest port register may lie 5 ps above the insertion that cutting all of them would give, or at 328 ps if that is
 # more, and within that the set whose port registers lie closest to the mean arrival of all flops is taken. Arrivals are
 # midway between early and late at the slow corner, as sign-off reads them.
 set_propagated_clock [all_clocks]
@@ -446,10 +446,11 @@ proc port_spread {groups delays cut} {
 
 # Taking a buffer off makes the stage above it drive the buffer's load, so the result falls short of the estimate by up to
 # 10 ps (trial cts-1). A second round starts from the arrivals that the first one left.
-# The 335 ps leave room under the 350 ps limit for the estimate, which falls short by up to 10 ps, and for the growth to
-# sign-off (3.6 ps in trial spare-2). Held within 5 ps of the lowest latest, that trial took off every delay buffer and
-# left the ingress port registers 51 ps early.
-set latest_cap 335.0
+# Held within 5 ps of the lowest latest, trial spare-2 took off every delay buffer and left the ingress port registers
+# 51 ps early. Allowed 335 ps, trial spare-4 read the latest at 347.4 ps at global route, and allowed 328 ps the same
+# placement read it at 332.5 ps, with the port registers -36.1 to +5.3 ps from the mean. The latest grew by another 3 to
+# 8 ps from global route to sign-off in runs full-14 and spare-2.
+set latest_cap 328.0
 set groups [arrival_groups]
 lassign [port_spread $groups {} {}] mean first last
 puts [format "port registers before: %+.1f to %+.1f ps from the mean arrival %.1f ps, latest %.1f ps" \
