@@ -40,6 +40,7 @@ spare-1   cb87b36  GDS, sign-off   +3.7     0          +18.6 / +3.0     0       
 spare-2   51eef74  GDS, sign-off   +2.9     0          +19.3 / +3.2     0         0     8,658, 58.5%
 spare-3   (tree)   clock tree      -1.1     -1.9       +29.4 / +9.9     n/a       n/a   n/r
 spare-4   2e4f74b  global route    +7.1     0          +17.1 / +9.6     0         n/a   n/r
+spare-5   (tree)   global route    +7.4     0          +19.9 / +10.0    0         n/a   n/r
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -64,6 +65,6 @@ Records:
 
 ``hold-1`` and ``hold-3``: a copy of ``full-13``'s build folder with ``make eco`` (``hold-1``: the ECO script before it was committed, at a 9 ps target) and the ECO's sign-off configuration; slack from that sign-off, area from sign-off's cell area with the taps. ``hold-2`` stopped in its own stage and is not a row (``hold_eco.rst``). ``full-14``: fresh clone of 90560bb, stopped in detailed routing by a script of ours and resumed from a fresh clone of 79aaea6 at the same path with the same build folder; ``make signoff`` with no change from there on, slack from the ECO's sign-off run (the frozen design's sign-off repeated ``full-13``), area as ``hold-3``; release 1.2 (``hold_eco.rst``, ``release.rst``).
 
-``spare-1`` to ``spare-4``: working folders with ``full-14``'s build copied up to global placement (``spare-3`` and ``spare-4``: up to ``spare-2``'s stitched placement), ``make`` in a clone of the commit named with the copied stages' stamps renewed; ``spare-1``'s ECO stage from 4f8febf and its sign-off on a copy with the tie nets renamed, ``spare-2``'s ECO stage from c90499f; slack and area from their sign-off runs (both failed, ``spares.rst``), ``spare-3``'s and ``spare-4``'s from their last stage report (``runs/spares.rst``).
+``spare-1`` to ``spare-5``: working folders with ``full-14``'s build copied up to global placement (``spare-3`` to ``spare-5``: up to ``spare-2``'s stitched placement; ``spare-5`` in a scratch folder, its two stages run by hand), ``make`` in a clone of the commit named with the copied stages' stamps renewed; ``spare-1``'s ECO stage from 4f8febf and its sign-off on a copy with the tie nets renamed, ``spare-2``'s ECO stage from c90499f; slack and area from their sign-off runs (both failed, ``spares.rst``), ``spare-3`` to ``spare-5`` from their last stage report (``runs/spares.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

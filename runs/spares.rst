@@ -28,6 +28,7 @@ spare-2   51eef74  spare stage as committed, through GDS, sign-off and project c
 spare-3   (tree)   spare flops off ``clk`` during the tree, each island on its own buffer; stopped after CTS
 spare-4   2e4f74b  port step allowed up to 335 ps for the latest port register; from ``spare-2``'s stitched
                    placement, through global route, detailed routing still running at this record
+spare-5   (tree)   the same at 328 ps; clock tree and global route only, in a scratch folder
 ========= ======== ============================================================================================
 
 Trial spare-1
@@ -158,6 +159,22 @@ so 347.4 ps leaves too little for the 350 ps limit. The hold repair after the tr
 (4 hold buffers and RSZ-0064, where ``spare-2`` inserted 2,628), and the repair at global route closed hold with 133
 buffers. Neither was traced further.
 
+Trial spare-5
+~~~~~~~~~~~~~
+
+Allowed 328 ps, the step took off 8 of 10 buffers on the same placement, and global route read:
+
+::
+
+    round 1 leaves -33.3 to +5.9 ps from the mean arrival 329.8 ps, latest 335.7 ps
+    PASS func SS insertion delay at port registers 332.5 ps at most (limit 350), at u_egress.bev_tdata\[95\]$_DFF_P_/CLK
+    PASS func_ss port registers -36.1 to +5.3 ps from the mean arrival 327.2 ps at 7700 flops (window 44.5), ...
+    PASS func TT clock-pin slew 59.5 ps at most at u_scatter.u_occupancy.rows\[25\].bits_q\[26\]$_SDFF_PP0_/CLK (limit 60), ...
+
+Setup was +7.4 ps and hold +10.0 ps at FF, and the hold repair after the tree ran as usual. The flow now allows
+328 ps. The margins left are 17.5 ps under the insertion limit, 8.4 ps inside the skew window and 0.5 ps of clock-pin
+slew at TT, all before detailed routing.
+
 Before and after
 ----------------
 
@@ -191,7 +208,8 @@ Not done and weak points
   and release 1.2 stays the hand-off.
 * The port-register clocks are the open closure item. The 63 spare flops on ``clk`` leave the tree about 10 ps deeper,
   and the port step can only take delay buffers off: in trial ``spare-2`` the early side missed the skew window, and in
-  trial ``spare-4`` the late side came within 2.6 ps of the 350 ps limit at global route. Two ways remain to be tried:
+  trial ``spare-4`` the late side came within 2.6 ps of the 350 ps limit at global route. Trial ``spare-5`` (328 ps)
+  met both at global route with small margins, and was not routed further. Two other ways remain to be tried:
   spare flops with their clock tied off and outside the chains, which a fix connects to a nearby leaf (the ECO's
   ``[frozen]`` table then lists that flop under its clock-tree exceptions), or spare flops hung on nearby clock nets
   after the port step instead of before it.
