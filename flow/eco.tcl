@@ -126,11 +126,12 @@ set new_cells [expr {$reroute && [llength [slew_violators]]}]
 # stage's timer read run full-9's worst setup as sign-off did (+3.2 ps).
 set eco_setup_margin 2.0
 set sized [expr {$reroute && [sta::worst_slack -scene slow -max] < 0}]
-# A hold miss that no slower twin mends takes hold buffers. In trial spare-2 the chain heads behind scan_in[6] read
-# +10 ps at global route and -11.9 ps at FF once routed, on paths of RVT buffers, which have no slower twin. The 3 ps
-# margin covers the 1.9 to 2.6 ps by which this timer read FF hold better than sign-off on release 1.1.
+# Hold below the margin after the slower twins takes hold buffers. In trial spare-2 the chain heads behind scan_in[6]
+# read +10 ps at global route and -11.9 ps at FF once routed, on paths of RVT buffers, which have no slower twin. The
+# 3 ps margin covers the 1.9 to 2.6 ps by which this timer read FF hold better than sign-off on release 1.1, and trial
+# spare-4 left the stage at +0.2 ps when only misses below zero were repaired.
 set eco_hold_margin 3.0
-set held [expr {$reroute && [worst_hold] < 0}]
+set held [expr {$reroute && [worst_hold] < $eco_hold_margin}]
 if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] && !$new_cells && !$sized && !$held)} {
     lappend report "no reroute: ECO_REROUTE is off, nothing is left for it, or it was refused before"
     refill
@@ -184,7 +185,7 @@ if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] &&
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -max_passes 20
         lappend report [format "%s  after setup sizing" [status_line "sized"]]
     }
-    if {[worst_hold] < 0} {
+    if {[worst_hold] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
         lappend report [format "%s  after hold repair" [status_line "hold repair"]]
     }
