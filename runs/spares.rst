@@ -8,10 +8,11 @@ every spare input through the island's own TIELO cells and leaves the outputs op
 dont_touch, the flops are clocked from ``clk`` and join the scan chains. The specification's floorplan section gives
 the mix and the 37 um distance rule, and ``make check-spares`` checks them on the final layout.
 
-No release 1.3 was made in this pass. Three trials ran from run ``full-14``'s global placement, which the flow files
-before the spare stage did not change. The base with spares met setup and hold, routed clean and passed every
-sign-off check but three in trial ``spare-2``: the port-register skew, the slew limit at seven pins, and the committed
-views (still release 1.1's). The flow ECO now clears the slew miss on that database, and the port skew is open.
+No release 1.3 was made in this pass. Five trials ran from run ``full-14``'s global placement, which the flow files
+before the spare stage did not change. The base with spares met setup, routed clean and, in trial ``spare-4``, failed
+sign-off only by 0.93 ps of hold at one chain head, with the committed views (still release 1.1's) open. The port
+registers' clock latency is the hard part: the spare flops on ``clk`` leave the tree about 10 ps deeper, which trial
+``spare-2`` paid in port skew and trial ``spare-4`` in the specification's 350 ps insertion limit.
 
 Trials
 ------
@@ -27,7 +28,7 @@ spare-1   cb87b36  first spare stage, through GDS and views; ECO stage of 4f8feb
 spare-2   51eef74  spare stage as committed, through GDS, sign-off and project checks; ECO stage of c90499f
 spare-3   (tree)   spare flops off ``clk`` during the tree, each island on its own buffer; stopped after CTS
 spare-4   2e4f74b  port step allowed up to 335 ps for the latest port register; from ``spare-2``'s stitched
-                   placement, through global route, detailed routing still running at this record
+                   placement, through GDS, views and the frozen configuration's sign-off
 spare-5   (tree)   the same at 328 ps; clock tree and global route only, in a scratch folder
 ========= ======== ============================================================================================
 
@@ -107,7 +108,7 @@ a port.
   the 350 ps limit, and that left ``u_ingress.port_valid`` 51 ps before the mean. Trial ``spare-1`` had passed by
   0.6 ps in the project's clock report with the same method.
 * **Hold ECO.** It now reads the data path of a path from an input port instead of stopping (f592f98); its rerun on
-  trial ``spare-2``'s database is listed below.
+  trial ``spare-2``'s database is given under *Before and after*.
 
 Trial spare-3 and the CTS experiments
 -------------------------------------
@@ -154,10 +155,31 @@ window, but the latest close to its limit and one spare flop's clock pin just ov
     PASS func_ss port registers -32.5 to +17.7 ps from the mean arrival 329.7 ps at 7700 flops (window 44.5), ...
     FAIL func TT clock-pin slew 60.1 ps at most at spare_edge1_dff_0/CLK (limit 60), 1 of 7708 sink pins over
 
-From global route to sign-off the latest port register grew by 8 ps in trial ``spare-2`` and 3 ps in run ``full-14``,
-so 347.4 ps leaves too little for the 350 ps limit. The hold repair after the tree also stopped early in this trial
-(4 hold buffers and RSZ-0064, where ``spare-2`` inserted 2,628), and the repair at global route closed hold with 133
-buffers. Neither was traced further.
+The hold repair after the tree stopped early in this trial (4 hold buffers and RSZ-0064, where ``spare-2`` inserted
+2,628), and the repair at global route closed hold with 133 buffers. This was not traced further.
+
+Detailed routing left one violation after 30 iterations, which the ECO stage routed clean. The Vt twins cleared the
+slew pins, so no far-load buffer was needed, and the stage left the flow's FF hold at +0.2 ps. Sign-off of the frozen
+configuration then failed only hold, by less than a picosecond, with ``rebuilt`` open:
+
+::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.000932 ns (at least 0), scan_in[0] to spare_edge2_dff_0/SI; 1 of 16307 endpoints miss
+            fail hold/shift/FF: -0.000855 ns (at least 0), scan_in[0] to spare_edge2_dff_0/SI; 1 of 16291 endpoints miss
+    SIGNOFF FAIL upupa_rvb (not signed off): 27 passed; failed: slack, clocks, electrical; open: rebuilt
+
+Clocks and electrical failed only because their pending rows (port skew and slew) had nothing under them: sign-off's
+port skew and slew passed. The project's clock report failed the specification's insertion limit instead:
+
+::
+
+    FAIL func SS insertion delay at port registers 357.8 ps at most (limit 350), at u_ingress.rv_tready$_SDFF_PP0_/CLK
+    PASS func_ss port registers -41.5 to +25.0 ps from the mean arrival 332.8 ps at 7700 flops (window 44.5), ...
+    PASS func TT clock-pin slew 55.6 ps at most at spare_edge1_dff_0/CLK (limit 60), 0 of 7708 sink pins over
+
+From global route to the final layout the latest port register grew by 10.4 ps and the port registers' spread widened
+from 50.2 to 66.5 ps. The ECO stage now repairs hold up to its 3 ps margin, not only below zero.
 
 Trial spare-5
 ~~~~~~~~~~~~~
@@ -173,33 +195,37 @@ Allowed 328 ps, the step took off 8 of 10 buffers on the same placement, and glo
 
 Setup was +7.4 ps and hold +10.0 ps at FF, and the hold repair after the tree ran as usual. The flow now allows
 328 ps. The margins left are 17.5 ps under the insertion limit, 8.4 ps inside the skew window and 0.5 ps of clock-pin
-slew at TT, all before detailed routing.
+slew at TT, all before detailed routing. If the spread widens to the final layout as in trial ``spare-4`` (9 ps on the
+early side), the earliest port register comes to about -45 ps, just outside the 44.45 ps window.
 
 Before and after
 ----------------
 
-Release 1.2 is run ``full-14``. Trial ``spare-2``'s figures are from its sign-off run of the frozen configuration,
-before the ECO's slew fix, and from the project's checks.
+Release 1.2 is run ``full-14``. The trials' figures are from their sign-off runs of the frozen configuration and from
+the project's clock report and Vt check (port registers against the mean arrival at SS). Trial ``spare-2`` ran before
+the ECO's slew and hold-margin changes, and trial ``spare-4`` before the hold-margin change.
 
-============================== ============================ ============================
-Figure                         Release 1.2 (full-14)        Trial spare-2
-============================== ============================ ============================
-Setup at SS                    +2.6 ps (frozen: +3.3 ps)    +2.9 ps
-Hold at SS, TT, FF             +28.4, +19.4, +9.95 ps       +19.3, +10.3, +3.2 ps
-Worst signal slew at SS        0.3198 ns                    0.3264 ns (7 pins over)
-Clock-pin slew at TT           54.0 ps                      47.2 ps
-Latest port register at SS     322.5 ps                     341.3 ps
-Port skew at SS                20.7 ps                      56.1 ps (64.2 ps by sign-off's figure)
-Vt shares (SLVT, RVT)          3.6%, 76.7%                  3.2%, 77.3%
-Power on the workload at TT    52.04 mW                     52.55 mW
-Clock power                    4.07 mW                      4.48 mW
-Utilization (cells and macros) 58.1%                        58.5%
-Placed cells                   58,334                       59,551
-Spare cells, tie cells         none                         666, 78
-============================== ============================ ============================
+=========================== ========================= ======================= =====================
+Figure                      Release 1.2 (full-14)     Trial spare-2           Trial spare-4
+=========================== ========================= ======================= =====================
+Setup at SS                 +2.6 ps (frozen: +3.3 ps) +2.9 ps                 +3.1 ps
+Hold at SS, TT, FF          +28.4, +19.4, +9.95 ps    +19.3, +10.3, +3.2 ps   +22.8, +14.1, -0.9 ps
+Worst signal slew at SS     0.3198 ns                 0.3264 ns (7 pins over) within 0.32 ns
+Clock-pin slew at TT        54.0 ps                   47.2 ps                 55.6 ps
+Latest port register at SS  322.5 ps                  341.3 ps                357.8 ps
+Earliest port register      -20.7 ps                  -56.1 ps                -41.5 ps
+Vt shares (SLVT, RVT)       3.6%, 76.7%               3.2%, 77.3%             not read
+Power on the workload at TT 52.04 mW                  52.55 mW                52.63 mW
+Clock power                 4.07 mW                   4.48 mW                 4.55 mW
+Utilization                 58.1%                     58.5%                   58.5%
+Placed cells                58,334                    59,551                  59,440
+Spare cells, tie cells      none                      666, 78                 666, 78
+=========================== ========================= ======================= =====================
 
-The hold ECO's ``[frozen]`` figures are not available for the spare base, since its ECO did not complete in trial
-``spare-2``.
+The hold ECO was run again by hand on trial ``spare-2``'s final database with the port-path change (f592f98). It found
+34 endpoints below its 10.5 ps target, gave 21 cells a slower twin and added 18 hold buffers, routed 34 nets again with
+no violation and passed the wire guard, leaving +10.5 ps at FF in the flow's timer. It was not signed off, so the
+ECO's ``[frozen]`` figures on a base with spares are not known yet.
 
 Not done and weak points
 ------------------------
@@ -208,13 +234,14 @@ Not done and weak points
   and release 1.2 stays the hand-off.
 * The port-register clocks are the open closure item. The 63 spare flops on ``clk`` leave the tree about 10 ps deeper,
   and the port step can only take delay buffers off: in trial ``spare-2`` the early side missed the skew window, and in
-  trial ``spare-4`` the late side came within 2.6 ps of the 350 ps limit at global route. Trial ``spare-5`` (328 ps)
-  met both at global route with small margins, and was not routed further. Two other ways remain to be tried:
+  trial ``spare-4`` the latest port register came to 357.8 ps on the final layout against the specification's 350 ps.
+  Trial ``spare-5`` (328 ps) met both at global route with small margins, and was not routed further. Two other ways remain to be tried:
   spare flops with their clock tied off and outside the chains, which a fix connects to a nearby leaf (the ECO's
   ``[frozen]`` table then lists that flop under its clock-tree exceptions), or spare flops hung on nearby clock nets
   after the port step instead of before it.
-* One edge island's flop read 60.1 ps of clock-pin slew at TT at global route in trial ``spare-4`` (limit 60 ps).
-  Edge-island flops sit alone in the pin channels, far from any other clock sink.
-* The far-load buffer and the hold repair in the ECO stage were run on trial ``spare-2``'s database only, and judged by
-  the flow's own extraction, not by sign-off.
+* One edge island's flop read 60.1 ps of clock-pin slew at TT at global route in trial ``spare-4`` (limit 60 ps), and
+  55.6 ps on the final layout. Edge-island flops sit alone in the pin channels, far from any other clock sink.
+* The ECO stage's hold repair up to its 3 ps margin has not run yet.
+* The far-load buffer in the ECO stage was run on trial ``spare-2``'s database only, and judged by the flow's own
+  extraction, not by sign-off (in trial ``spare-4`` the Vt twins cleared the slew pins first).
 * Trial ``spare-2``'s clock power rose by 0.41 mW over run ``full-14``, for 63 spare flops and the deeper tree.
