@@ -109,7 +109,7 @@ Reset
 rst_n is synchronous and active low, on the west edge with a budget of 400 ps in functional operation.
 
 * rst_n must be held low for at least four rising edges of clk.
-* rv_tready and bev_tvalid are low from the first edge that samples rst_n low, and stay low until the second rising edge after the first edge that samples it high. No port accepts or offers a beat in between.
+* rv_tready and bev_tvalid are low from the first edge that samples rst_n low, and stay low until the second rising edge after the first edge that samples it high. rv_tready rises at that edge. No port accepts or offers a beat in between.
 * After a reset of this block, the range-view backbone must send a configuration packet, then a features packet, before any points. Until the first beat of a configuration packet arrives, every ingress beat is accepted and discarded, and the discards are counted in the status of the next unit that completes.
 * An egress packet cut by reset has no tlast. The next packet starts with bev_tuser[2], so the BEV backbone must drop a fragment that ends that way.
 * Reset does not clear the SRAM contents.

@@ -57,10 +57,10 @@ Bits       Field  Meaning
 15:0       x0     tile origin x, signed, 1 cm units
 31:16      y0     tile origin y, signed, 1 cm units
 47:32      r      reciprocal of the cell size, unsigned, 2^16 / cm
-52:48      c0     first column kept
-60:56      c1     last column kept
-68:64      q0     first row kept
-76:72      q1     last row kept
+52:48      c0     first column kept, unsigned, 0 to 31
+60:56      c1     last column kept, unsigned, 0 to 31
+68:64      q0     first row kept, unsigned, 0 to 31
+76:72      q1     last row kept, unsigned, 0 to 31
 ========== ====== ===================================================
 
 The other bits and rv_tkeep are ignored. The configuration stays in force for every later unit until the next configuration packet or a reset.
@@ -83,7 +83,7 @@ Bits       Field  Meaning
 40:32      pixel  range-view pixel of the point
 ========== ====== ==================================
 
-Record k is present when all eight of its rv_tkeep bits (8k+7..8k) are set. Point j is record j mod 2 of beat j div 2, so lane k of the scatter takes record k. The packet holds N points, where N is twice its beat count less the absent records at the end of its last beat (record 1, then record 0). A source sends absent records only there. An absent record before the last present one is still a point, and it is dropped (see below). A packet of one beat with rv_tkeep clear has N = 0. A unit takes at most 512 points: present records from point 512 on are discarded, and the unit then has N = 512.
+Bits 63:41 are ignored. Record k is present when all eight of its rv_tkeep bits (8k+7..8k) are set. Point j is record j mod 2 of beat j div 2, so lane k of the scatter takes record k. The packet holds N points, where N is twice its beat count less the absent records at the end of its last beat (record 1, then record 0). A source sends absent records only there. An absent record before the last present one is still a point, and it is dropped (see below). A packet of one beat with rv_tkeep clear has N = 0. A unit takes at most 512 points: present records from point 512 on are discarded, and the unit then has N = 512.
 
 Quantizer
 ---------
@@ -133,7 +133,7 @@ Bits    Count            What it counts
 63:48   discarded beats  beats discarded outside points packets (see `Error cases`_)
 ======= ================ ==================================================================
 
-The stall count is a measurement of the implementation. It is zero for a unit in which every point is kept, all cells are distinct, the two points of every beat use different range-view banks (pixels of unlike parity) and different BEV banks, and no BEV bank is used by two consecutive beats. Beyond that case the reference model does not predict it, and the testbench does not compare it.
+The stall count is a measurement of the implementation. It is zero for a unit in which every point is kept, all cells are distinct, the two points of every beat use different range-view banks (pixels of unlike parity) and different BEV banks (a last beat of one point meets this), and no BEV bank is used by two consecutive beats. Beyond that case the reference model does not predict it, and the testbench does not compare it.
 
 Work units and phases
 ---------------------
@@ -143,15 +143,15 @@ A work unit is an optional configuration packet, a features packet and a points 
 The phases of consecutive units overlap under these rules:
 
 * rv_tready falls in the cycle after the last beat of a points packet transfers, so no beat of the next unit is taken before the rule below allows it.
-* The first beat of the next unit is accepted only once the current unit's tile packet has started. Its configuration and feature beats then overlap the tile packet.
-* A points packet of the next unit is processed only after the current unit's tile packet has been sent and its cells cleared. While they are not cleared, rv_tready falls in the cycle after the last beat of a features packet transfers, and in the cycle after the first beat of a points packet transfers, and it rises again once the cells are cleared.
+* The first beat of the next unit is accepted only once the first beat of the current unit's tile packet has transferred. Its configuration and feature beats then overlap the tile packet.
+* A points packet of the next unit is processed only after the current unit's tile packet has been sent and its cells cleared. While they are not cleared, rv_tready falls in the cycle after the last beat of a features packet transfers, and in the cycle after the first beat of a points packet transfers, and it rises again once the cells are cleared, by the third rising edge after the tile packet's last beat transfers.
 * A configuration beat is accepted only when the quantizers and lane queues hold no point. In practice this only delays a configuration packet that follows points of the same unit.
 * The discard counts of every packet sent since the last completed unit, including points packets that were discarded whole or cut, belong to the next unit that completes, and are latched into its status at its last points beat.
-* A points packet that is discarded whole does not wait for a tile packet: rv_tready rises again within two cycles of its last beat.
+* A points packet that is discarded whole does not wait for a tile packet: rv_tready rises again within two cycles of its last beat, unless that beat waits in the input buffer under the rule for uncleared cells or for a cut. rv_tready then rises when that wait ends.
 
 rv_tready is driven from a flip-flop, so it can fall only in the cycle after the beat that calls for it. A first beat that arrives while a rule above holds it back (for example a points packet sent without a features packet, or a beat that cuts a points packet) therefore transfers, and waits in the block's two-entry input buffer until the rule allows it to be processed. The source sees this only as rv_tready low for the following beats.
 
-With no stall a unit takes about 1,560 cycles from its first ingress transfer to its status transfer, and back-to-back units leave about every 1,045 cycles. The specification's limit is 2,000 cycles for a unit of 512 pixels and 512 points on the sustained workload.
+With no stall a unit takes about 1,560 cycles from its first ingress transfer to its status transfer, and back-to-back units leave about every 1,045 cycles. The specification's limit is 2,000 cycles for a unit of 512 pixels and 512 points on the sustained workload. That workload is the testbench's run ``workload``: four units of 512 points each on a random walk over the tile, one to eight points a cell and about 10% outside the bounds, point j on pixel j, with no gaps on the ingress and bev_tready held high. It measures 1,561 cycles (sign-off's bench check on the RTL frozen at e5d78b5).
 
 Error cases
 -----------
@@ -173,16 +173,16 @@ points packet cut short                         see below
 
 Features are valid once a features packet of at least 512 beats has ended, and they stay valid until the points packet that follows ends, is cut or is discarded. Every unit therefore needs its own features packet.
 
-When a points packet is cut short by a new first beat, the new beat transfers, rv_tready falls in the next cycle, and the beat waits in the input buffer until the scatter has drained. The cut unit's cells, point count, dropped count and stall count are then cleared, its features become invalid, and its present records are added to the discarded-points count. The held beat is then accepted as the start of a new packet. Nothing is sent for the cut unit, and its discards are reported with the next unit that completes.
+When a points packet is cut short by a new first beat, the new beat transfers, rv_tready falls in the next cycle, and the beat waits in the input buffer until the scatter has drained. The wait lasts as long as the scatter needs for the points already taken, which depends on their bank conflicts, so it has no fixed length. The cut unit's cells, point count, dropped count and stall count are then cleared, its features become invalid, and its present records are added to the discarded-points count. The held beat is then accepted as the start of a new packet. Nothing is sent for the cut unit, and its discards are reported with the next unit that completes.
 
 Reset
 -----
 
-rst_n is synchronous. The block is in reset from the first rising edge that samples rst_n low. rv_tready and bev_tvalid are reset by rst_n itself at that edge, so they are low from that edge on, and they stay low until the second rising edge after the first one that samples rst_n high. No port accepts or offers a beat while any logic behind it is in reset. A beat that transfers at the edge that first samples rst_n low is the last one before reset: on ingress it is lost with the rest of the open packet, and on egress it counts as sent. rst_n must be held low for at least four rising edges: one for the port register, one for the reset distribution register, one for the clock gates to open, and one of margin.
+rst_n is synchronous. The block is in reset from the first rising edge that samples rst_n low. rv_tready and bev_tvalid are reset by rst_n itself at that edge, so they are low from that edge on, and they stay low until the second rising edge after the first one that samples rst_n high. rv_tready rises at that edge. No port accepts or offers a beat while any logic behind it is in reset. A beat that transfers at the edge that first samples rst_n low is the last one before reset: on ingress it is lost with the rest of the open packet, and on egress it counts as sent. rst_n must be held low for at least four rising edges: one for the port register, one for the reset distribution register, one for the clock gates to open, and one of margin.
 
 Reset clears every valid bit, the merge windows, cell occupancy, every count, the configuration and the phase state. It does not clear the SRAM contents. After reset:
 
-* ingress beats are accepted and discarded until the first beat of a configuration packet, since a configuration must be sent again after this block is reset. Beats of a points packet count as discarded points (its present records), all others as discarded beats;
+* ingress beats are accepted and discarded until the first beat of a configuration packet, since a configuration must be sent again after this block is reset. Beats of a points packet count as discarded points (its present records), all others as discarded beats. The rest of a packet that was open at the reset counts as beats outside a packet (discarded beats);
 * points are then discarded until a complete features packet has followed;
 * an egress packet cut by reset has no tlast. The next egress packet starts with bev_tuser[2], so the BEV backbone can drop the fragment.
 
