@@ -18,7 +18,7 @@ First review
    * - R1
      - high
      - Back to back, the next unit's configuration and features were accepted once the current points had passed L1, so its points waited for the current tile packet: about 1,820 cycles a unit before any stall.
-     - The next unit's first beat is accepted only once the current tile packet has started. A unit then counts about 1,560 cycles with no stall.
+     - The next unit's first beat is accepted only once the first beat of the current tile packet has transferred. A unit then counts about 1,560 cycles with no stall.
      - bench ``test=workload`` (four or more back-to-back units, largest ``unit_cycles``); the model prints the zero-stall figure.
    * - R2
      - high
@@ -53,7 +53,7 @@ First review
    * - R8
      - medium
      - With every flop and clock buffer LVT, only about 20 to 24% of cells could reach RVT, against the 30% floor.
-     - Flops with slack and hold buffers are RVT from the start. Recovery by slack makes up the rest.
+     - Hold buffers of the clock-tree and global-route stages are RVT. Flops start LVT, and leakage recovery by the slack at every signal pin takes them and other cells to RVT (76.7% of cells in run full-13).
      - Vt-mix report on every placed run (first pass onwards).
    * - R9
      - medium

@@ -135,7 +135,7 @@ The phase rules are stated at the ports in the interface note. Internally:
 
 * After the last point of a unit has passed L2 and the scatter is idle, gather reads the point list two entries a cycle and then both points' cells. Two points in one bank and different cells take two cycles, two points in one cell share one read, and a dropped point needs no read.
 * Dump then reads cells 2j and 2j+1 each cycle, with their occupancy bits, and substitutes zero for an empty cell.
-* Occupancy is cleared in the cycle after the tile packet's last read.
+* Occupancy is cleared in the second cycle after the tile packet's last beat transfers at the egress port, so a sink that holds bev_tready low at the end of the tile delays the clear.
 * Reads are issued only against free egress FIFO credits, since read data arrives two cycles after the request whatever bev_tready does.
 
 Egress FIFO depth
@@ -165,7 +165,7 @@ There is one clock, ``clk``, at 889 ps in ``func`` and 10 ns in ``shift``. Setup
 * SRAM clock pins hang on the register tree, not a separate macro tree, so the banks and their request registers see the same latency.
 * Clock gates are the platform's ICG behind ``clock_gate``, with SE tied to ``scan_en``: window entries, wide pipeline registers, occupancy rows of 32 bits, FIFOs and configuration.
 * Clock-pin slew is at most 60 ps at TT (the sign-off bar for ASAP7). The global router routes a net that drives register clock pins as a signal, on M2 to M4 (31 to 46 ohm a micron), and only the nets between the tree's buffers on M5 to M7, so a leaf's slew grows with the square of its reach. Register leaves are clustered at 16 within 35 um. Gated nets are not clustered by the tree builder, and after the tree every net into clock pins whose loads see more than 58 ps at SS is split into halves with an LVT buffer at the centre of each, while a register leaf whose farthest register lies more than 35 um from its buffer takes one LVT repeater at its registers (``flow/clock_tree.tcl``). Leaves of port registers and nets between the tree's own buffers are left as built, since a buffer there would add its delay to the port registers.
-* The tree builder balances the gated branches and the register tree with delay buffers. Two of them come off every port register's clock path, so that the port registers sit about 40 ps earlier than the rest and within the 350 ps limit.
+* The tree builder balances the gated branches and the register tree with delay buffers. The clock-tree stage then takes off, from the first three delay buffers on each port register's clock path, the set that brings the port registers nearest the mean arrival of all flops, from which the port budgets count, while the latest port register stays under a cap below the 350 ps limit: 5 ps above the latest with all of them off, or 328 ps at placement if that is more.
 * The block is hardened flat as one level, with no hardened partition inside it, so there is no flat timing across a hierarchy to check: the block's own timing is its whole timing.
 
 Port budgets
@@ -246,14 +246,14 @@ Threshold voltages
 The product's leakage budget sets the mix: SLVT at most 35% of cells, RVT at least 30%, LVT the rest, with all timing still met after leakage recovery.
 
 * Timing is closed with LVT cells and SLVT on critical paths. Clock buffers and the flops of critical paths are LVT.
-* Flops with slack (egress FIFO, port and skid registers, lane queues, configuration, counters, SRAM write-data registers) and hold buffers are RVT from the start.
+* The flow lists LVT first, so synthesis maps every flop to LVT, and flops reach RVT only in leakage recovery. Hold buffers of the clock-tree and global-route stages are RVT.
 * After detailed routing, timing is repaired on the extracted database by Vt swaps, which keep each cell's footprint and pins and so need no new routing: every cell on a path that misses setup takes its SLVT twin, and a cell on a path that misses hold takes its next slower twin where its setup slack is 40 ps or more, one cell at a time and kept only if neither setup nor hold gets worse.
-* Leakage recovery then moves cells one Vt slower (SLVT to LVT, LVT to RVT) in rounds, by the slack at each cell's own outputs, and takes back the swapped cells on any path that falls below 3 ps of setup or below zero hold. TT leakage is reported on the timing-clean database before recovery and again after it.
+* Leakage recovery then moves cells one Vt slower (SLVT to LVT, LVT to RVT) in rounds, by the slack at every signal pin of a cell, and takes back the swapped cells on any path that falls below its setup floor or below zero hold. The floor is the smaller of 3 ps and the setup slack that recovery starts from (-2.1 ps in run full-13). TT leakage is reported on the database after the Vt repair, before recovery, and again after it.
 
 Scan
 ----
 
-Eight chains of about equal length, stitched by placement, start and end on the west edge. After the clock tree each chain takes the flops of one clock leaf together, in the order in which it first reaches the leaf, because a hop between two leaves carries 10 to 30 ps of hold skew from on-chip variation below their common point and needs hold buffers. Flops are swapped to the platform's SDFH scan flops after placement. These have QN only, so the chains invert. No lockup latches are needed with one clock. In shift mode every clock gate is open and every SRAM is disabled. Each ``scan_out`` is the last flop's QN ANDed with ``scan_en``, so that it is 0 in ``func`` mode even where the chain's last flop has no reset, and a buffer drives the port.
+Eight chains of about equal length, stitched by placement, start and end on the west edge. After the clock tree each chain takes the flops of one clock leaf together, in the order in which it first reaches the leaf, because a hop between two leaves carries 10 to 30 ps of hold skew from on-chip variation below their common point and needs hold buffers. Flops are swapped to the platform's SDFH scan flops in the stage before global placement. These have QN only, so the chains invert. No lockup latches are needed with one clock. In shift mode every clock gate is open and every SRAM is disabled. Each ``scan_out`` is the last flop's QN ANDed with ``scan_en``, so that it is 0 in ``func`` mode even where the chain's last flop has no reset, and a buffer drives the port.
 
 Verification
 ------------
