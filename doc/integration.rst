@@ -5,7 +5,7 @@ Upupa-RVB is the range-view to bird's-eye-view scatter block of the lidar fusion
 
 These notes describe release 1.2: the layout of release 1.1 (run full-13) with a hold ECO on its final database, signed off in run full-14. Every figure here comes from run full-13 unless it is marked otherwise, and the figures that the ECO moved are given for release 1.2 from run full-14. That run was ``make signoff RECORD=1`` from a fresh clone with an empty build folder, and the checkout did not change while it ran. Sign-off at commit 5331c4c (run full-13) gave SIGNOFF PASS in both modes. Its flow differs from that of run full-9, the previous run of record, in two ways. The clock-tree stage leaves the port registers' clock leaves as built, and the ECO stage sized two cells on the one setup miss that the Vt twins left. The tables below are regenerated from the run's build folder by one command.
 
-The SRAM macros have timing and power views at the typical corner only. A figure that rests on them is marked as an estimate.
+The SRAM macros have timing and power views at the typical corner only. A figure that rests on them is marked as an estimate. The constraints derate the macros' cell delays, but their setup and hold times are the typical views' at every corner, so a setup or hold slack that is the worst over all endpoints, the macro pins among them, is an estimate.
 
 Outline and pins
 ----------------
@@ -69,7 +69,7 @@ The port-register range is from our clock report (``make check-clock``), and the
 Hold inside the block
 ~~~~~~~~~~~~~~~~~~~~~
 
-The SoC times the two instances flat, with its own clock entry in place of the SDC's driving cell, and flat timing of an ASAP7 block inside its parent has read the block's internal hold 4 to 6 ps worse than the block alone. Release 1.2 therefore leaves at least 6 ps of hold inside the block at every corner, and sign-off (run full-14) finds:
+The SoC times the two instances flat, with its own clock entry in place of the SDC's driving cell, and flat timing of an ASAP7 block inside its parent has read the block's internal hold 4 to 6 ps worse than the block alone. Release 1.2 therefore leaves at least 6 ps of hold inside the block at every corner, and sign-off (run full-14) finds these worst slacks over all endpoints, the macro pins among them (estimates):
 
 ====== ============ ============ ===============================================
 Corner Release 1.1  Release 1.2  Worst endpoint in release 1.2
@@ -99,7 +99,7 @@ scan ports       shift 2 ns          8 ns
 
 The minimum external delay is 0 on every port. An input may therefore change from the mean clock arrival on, and an output changes no earlier than 8 ps after it, so a neighbour's register must need no more hold than that. Every port is registered inside, and no path runs combinationally from an input to an output.
 
-Sign-off timed the block in its SDC context with extracted parasitics and 5% OCV. In release 1.2 (run full-14) setup inside the block leaves +2.6 ps at SS, and hold +28.4 ps at SS, +19.4 ps at TT and +9.95 ps at FF. The tightest port is rst_n, whose path to the rv_tready register leaves +17.7 ps at SS. Next comes bev_tready, whose path to the enable of the egress port clock gate leaves +26.8 ps. Input hold is tightest at ``scan_in[2]`` with +17.5 ps at FF. The output figures are from run full-13 (release 1.1), whose layout the hold ECO kept: the tightest output is ``bev_tkeep[13]`` at +72.2 ps at SS, and output hold at the neighbours is met by +47.0 ps at FF (``bev_tdata[69]``). In release 1.1 the same paths left +18.7 ps (rst_n) and +28.9 ps (bev_tready), with setup +3.3 ps and hold +2.7 ps at FF inside the block. None of these port paths touches an SRAM.
+Sign-off timed the block in its SDC context with extracted parasitics and 5% OCV. In release 1.2 (run full-14) setup inside the block leaves +2.6 ps at SS, and hold +28.4 ps at SS, +19.4 ps at TT and +9.95 ps at FF (estimates, since these endpoints include the macro pins). The tightest port is rst_n, whose path to the rv_tready register leaves +17.7 ps at SS. Next comes bev_tready, whose path to the enable of the egress port clock gate leaves +26.8 ps. Input hold is tightest at ``scan_in[2]`` with +17.5 ps at FF. The output figures are from run full-13 (release 1.1), whose layout the hold ECO kept: the tightest output is ``bev_tkeep[13]`` at +72.2 ps at SS, and output hold at the neighbours is met by +47.0 ps at FF (``bev_tdata[69]``). In release 1.1 the same paths left +18.7 ps (rst_n) and +28.9 ps (bev_tready), with setup +3.3 ps and hold +2.7 ps at FF inside the block (estimates). None of these port paths touches an SRAM.
 
 The view tables below give each port group's margin from the Liberty models. The models leave out the OCV derate. In release 1.2's slow view the bev_tready constraint leaves 50.7 ps and the rst_n constraint 55.7 ps against the latest port-register insertion (the table below), where sign-off finds 26.8 ps and 17.7 ps with the derate. We read this from the figures and did not trace it in the tool. The SoC's timing of the block must apply its own derate to the block's arcs.
 
@@ -342,7 +342,7 @@ What the tables show for release 1.2 (release 1.1's figures from run full-13 whe
 Open items
 ----------
 
-None in sign-off. The margins that are small enough to watch are the worst signal slew (0.3198 ns against 0.32 ns at SS), setup (+2.6 ps at SS in release 1.2, +3.3 ps in release 1.1), hold at FF in release 1.1 (+2.7 ps; +9.95 ps in release 1.2) and the egress load above.
+None in sign-off. The margins that are small enough to watch are the worst signal slew (0.3198 ns against 0.32 ns at SS), setup (+2.6 ps at SS in release 1.2, +3.3 ps in release 1.1, estimates), hold at FF in release 1.1 (+2.7 ps; +9.95 ps in release 1.2, estimates) and the egress load above.
 
 Not checked
 -----------

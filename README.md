@@ -32,12 +32,12 @@ The RTL is frozen at commit e5d78b5 (`WINDOW_DEPTH` 6, 53,515 cells at synthesis
 
 ## Targets and results
 
-Figures of release 1.2 from run full-14 (the hold ECO's sign-off) where the ECO moved them, otherwise of release 1.1 from run full-13, whose figures run full-14 repeated; sign-off figures from the `signoff run` of each configuration (`runs/signoff.csv`). A figure from another run names it.
+Figures of release 1.2 from run full-14 (the hold ECO's sign-off) where the ECO moved them, otherwise of release 1.1 from run full-13, whose figures run full-14 repeated; sign-off figures from the `signoff run` of each configuration (`runs/signoff.csv`). A figure from another run names it. The SRAM macros' setup and hold times are their typical views' at every corner, so the setup and hold slacks, which are the worst over all endpoints with the macro pins among them, are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | release 1.2: +2.6 ps (`u_reset.reset_n` to an occupancy-row clock gate), 0.7 ps below release 1.1's +3.3 ps (`u_feature_fetch.lanes[1].staged[13]` to a window entry; +10.8 ps at global route, -2.1 ps after the Vt repair, -1.1 ps after recovery and Vt twins, +3.3 ps after the flow's ECO sizing) | `signoff`, runs full-14 and full-13 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0; release 1.2's own goal 6 ps | release 1.2: +28.4 ps (SS), +19.4 ps (TT), +9.95 ps (FF, `u_quantizer0.column[2]`); release 1.1: +28.4, +16.6 and +2.7 ps | `signoff`, runs full-14 and full-13 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 889 ps | Estimates. Release 1.2: +2.6 ps (`u_reset.reset_n` to an occupancy-row clock gate), 0.7 ps below release 1.1's +3.3 ps (`u_feature_fetch.lanes[1].staged[13]` to a window entry; +10.8 ps at global route, -2.1 ps after the Vt repair, -1.1 ps after recovery and Vt twins, +3.3 ps after the flow's ECO sizing) | `signoff`, runs full-14 and full-13 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0; release 1.2's own goal 6 ps | Estimates. Release 1.2: +28.4 ps (SS), +19.4 ps (TT), +9.95 ps (FF, `u_quantizer0.column[2]`); release 1.1: +28.4, +16.6 and +2.7 ps | `signoff`, runs full-14 and full-13 |
 | Unit throughput, sustained workload | at most 2,000 cycles | 1,561 cycles | bench `test=workload` |
 | Size | about 50,000 cells | 48,228 cells at sign-off's count (buffers and ties aside); 58,334 placed in release 1.2 (58,330 in 1.1), taps and fill aside | `signoff`, runs full-14 and full-13 |
 | Outline | die at most 32,596 um2, about 4:1, 53% starting utilization | die 352.998 x 92.340 um (32,595.8 um2), core 3.96:1, 53.0% at floorplan, 58.1% at the end | `make check-utilization`, run full-13 |
@@ -74,7 +74,7 @@ Closed:
 
 Open and weak points:
 
-* The worst signal slew is 0.3198 ns against 0.32 ns and setup +2.6 ps in release 1.2 (+3.3 ps in 1.1), so a small change of the layout can break either. Release 1.1's hold at FF is +2.7 ps, which the SoC's flat timing may not keep; release 1.2 has +9.95 ps.
+* The worst signal slew is 0.3198 ns against 0.32 ns and setup +2.6 ps in release 1.2 (+3.3 ps in 1.1; estimates), so a small change of the layout can break either. Release 1.1's hold at FF is +2.7 ps, which the SoC's flat timing may not keep; release 1.2 has +9.95 ps (estimates).
 * The hold ECO's reroute moved the access stack of the clock port buffer's output net (`clknet_port14675`) by 36 nm even with the clock rule off, which cost 0.7 ps of setup on a path through its two branches; why the router redoes that access was not found. The hold margin inside the SoC was not measured, and why the flow's timer reads hold at the quantizer's column registers 2 ps better than sign-off was not traced.
 * Release 1.3 (spares, with the hold ECO on top) is not made. The base with spares misses the port-register skew (56.1 ps against 44.45 ps at SS in trial spare-2): the tree came out about 10 ps deeper, and the port step can only take delay buffers off, which left the ingress port registers 51 ps early. Clocking the spare flops from buffers of their own after the tree made it worse (trial spare-3). With the port step's allowance at 335 ps (trial spare-4) sign-off's port skew passed on the final layout, and the latest port register came to 357.8 ps against the specification's 350 ps; the port registers' spread widened by 16 ps from global route to the final layout. At 328 ps (trial spare-5) the latest read 332.5 ps at global route with 8.4 ps left in the skew window and 0.5 ps of clock-pin slew; the same widening would take the earliest port register just outside the window. It was not routed. The slew fix and the hold repair in the ECO stage are judged by the flow's extraction only, and the hold ECO has not completed on a base with spares.
 * In the slow view the egress outputs meet their budget up to 27.9 fF (bev_tkeep) and 31.4 fF (bev_tdata) against the budget's 10 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
