@@ -241,6 +241,28 @@ if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] &&
     set markers [regexp -all -line {^\s*violation type:} [read_file $violations]]
     lappend report "reroute of [llength [dict get $outcome nets]] nets: $markers routing violations, $found_markers before"
     lappend report {*}[dict get $outcome lines]
+    # Violations that the reroute leaves under a strap pair take one more round: their cells move along the row off the
+    # pair, and the nets of those cells and of the violations are routed again. The router's report after that round can
+    # still name a violation at a moved cell's former place, where neither net has a wire any more; the stage counts it.
+    if {$markers} {
+        global_route -start_incremental
+        set escape [move_off_straps $violations 0.3]
+        lappend report {*}[dict get $escape lines]
+        if {[dict get $escape moved]} {
+            check_placement -verbose
+            set outcome [reroute_nets [dict get $escape nets] $violations $guard_report]
+            if {[dict get $outcome problems]} {
+                lappend report {*}[dict get $outcome lines]
+                write_report $::env(STAGE_NAME).eco.txt $report
+                error "the wire guard found [dict get $outcome problems] problems after the second reroute, see $guard_report"
+            }
+            set markers [regexp -all -line {^\s*violation type:} [read_file $violations]]
+            lappend report "second reroute of [llength [dict get $outcome nets]] nets after [dict get $escape moved] cells moved: $markers routing violations"
+            lappend report {*}[dict get $outcome lines]
+        } else {
+            global_route -end_incremental
+        }
+    }
     # On the routed database of run full-2 a reroute of 8 nets ended with 106 violations against the 6 it started from.
     if {$markers > $found_markers} {
         puts [join $report \n]
