@@ -41,6 +41,8 @@ spare-2   51eef74  GDS, sign-off   +2.9     0          +19.3 / +3.2     0       
 spare-3   (tree)   clock tree      -1.1     -1.9       +29.4 / +9.9     n/a       n/a   n/r
 spare-4   2e4f74b  GDS, sign-off   +3.1     0          +22.8 / -0.9     0         0     8,655, 58.5%
 spare-5   (tree)   global route    +7.4     0          +19.9 / +10.0    0         n/a   n/r
+full-15   8eb38ea  ECO stage       -0.0     -0.0       +20.9 / +0.7     0         1     n/r
+spare-6   (tree)   GDS, routing    +2.4     0          +20.9 / +3.2     n/a       0     n/r
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -53,6 +55,7 @@ Records:
 * ``closure_2.rst``: the trials ``cts-1``, ``cts-2`` (port registers and their leaves, to global route on ``full-7``'s placement), ``pdn-1`` (the M5 strap pair, to global route) and ``vt-4``, ``vt-5`` (Vt stages on routed databases), and the runs ``full-8`` to ``full-12``.
 * ``closure_3.rst``: the trial ``eco-6`` (setup sizing in the ECO stage, on ``full-10``'s routed database) and the run ``full-13``, release 1.1.
 * ``spares.rst``: spare cells in the base flow, the trials ``spare-1`` to ``spare-5`` and the CTS experiments on the spare flops' clocking.
+* ``clean_run.rst``: the run ``full-15`` of 8eb38ea from a clean checkout, the routing short that it left under the M5 strap pair at x = 146.4 um, the hold ECO's setup miss at a skid gate's enable, and the trial ``spare-6``.
 * ``hold_eco.rst``: the hold ECO on release 1.1's final database, the trials ``hold-1`` to ``hold-3``, the cause of trial ``eco-5``'s open clock trunk, and the run ``full-14``, release 1.2.
 
 ``full-4``: slack from its sign-off run, after the Vt repair of e2a012c (the path-based version); it ran at the lowest priority beside ``full-6``. ``full-1`` and ``leaf-1``: slack and area are at global route, DRC is the detailed router's count when the stage stopped. ``full-3`` and ``full-6``: as ``full-2``, but slack from the sign-off run (``full-6``: the flow's own extraction read +5.6 ps), with area from the project's utilization check (``full-6`` ran from ebff16e up to detailed routing and from 088dd4b after it) and TNS from the sign-off run (``full-3``: -1.09 ns over 68 endpoints). ``full-2``: slack is extracted at the final database, DRC is the router's count, and area is the sign-off figure without fill (the stage report counts fill: 19,031.8 um2).
@@ -66,5 +69,7 @@ Records:
 ``hold-1`` and ``hold-3``: a copy of ``full-13``'s build folder with ``make eco`` (``hold-1``: the ECO script before it was committed, at a 9 ps target) and the ECO's sign-off configuration; slack from that sign-off, area from sign-off's cell area with the taps. ``hold-2`` stopped in its own stage and is not a row (``hold_eco.rst``). ``full-14``: fresh clone of 90560bb, stopped in detailed routing by a script of ours and resumed from a fresh clone of 79aaea6 at the same path with the same build folder; ``make signoff`` with no change from there on, slack from the ECO's sign-off run (the frozen design's sign-off repeated ``full-13``), area as ``hold-3``; release 1.2 (``hold_eco.rst``, ``release.rst``).
 
 ``spare-1`` to ``spare-5``: working folders with ``full-14``'s build copied up to global placement (``spare-3`` to ``spare-5``: up to ``spare-2``'s stitched placement; ``spare-5`` in a scratch folder, its two stages run by hand), ``make`` in a clone of the commit named with the copied stages' stamps renewed; ``spare-1``'s ECO stage from 4f8febf and its sign-off on a copy with the tie nets renamed, ``spare-2``'s ECO stage from c90499f; ``spare-4``'s ECO stage from 2e4f74b; slack and area of ``spare-1``, ``spare-2`` and ``spare-4`` from their sign-off runs (all failed, ``spares.rst``), ``spare-3`` and ``spare-5`` from their last stage report (``runs/spares.rst``).
+
+``full-15``: fresh clone of 8eb38ea with an empty build folder, ``make signoff``, stopped during the ECO stage's reroute; slack from the leakage stage's report, DRC the detailed router's count (``clean_run.rst``). ``spare-6``: a copy of ``full-15``'s build folder up to the leakage stage, its ECO stage and later from the change committed after 8eb38ea (with a hold ECO guard that was not committed); slack from its ECO stage's report before the new extraction, DRC from sign-off's routing check on its final database (``clean_run.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

@@ -1,0 +1,67 @@
+Clean-checkout run at 8eb38ea: the short under the strap pair
+=============================================================
+
+``make signoff`` at 8eb38ea, run to the end from clean checkouts on two other machines of this kind, failed three
+sign-off items that ``signoff/pending`` did not list:
+
+* routing and LVS of both configurations: one short on M2 between ``_03565_`` and ``_48880_`` at 146.541 77.877 um
+  (``rules/Short/M2``, ``shorts``, LVS ``shorts``);
+* setup at SS of the hold ECO's configuration: -14.6 ps from ``u_feature_fetch.lanes[0].staged[135]`` to the enable of
+  the clock gate ``u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg``, 2 of 16,307 endpoints missing by 28.8 ps
+  in all. The frozen design's own sign-off did not fail setup.
+
+Run ``full-15`` repeated that build on this machine to find the causes. Trial ``spare-6`` tried a fix for the short
+from its databases.
+
+Run full-15
+-----------
+
+A clean checkout of 8eb38ea with ``build/`` a link to an empty folder, and ``make signoff``: four threads a stage,
+twelve in detailed routing and eight in the ECO stage. It was stopped during the ECO stage's reroute, after 4 hours, so
+it has no final database and no sign-off run of its own. Its figures, from the stage reports:
+
+* Global route: setup +7.4 ps, hold +19.9 ps at SS and +10.0 ps at FF (gate passed).
+* Detailed routing: 30 iterations in 118 minutes at twelve threads (14.0 GB at its peak), 1 violation left, the short
+  above: ``_03565_`` and ``_48880_`` on M2 at x = 146.515 to 146.552 um, y = 77.868 to 77.886 um. The router's reports
+  after iterations 5, 10, 15, 20, 25 and 30 held 577, 76, 11, 2, 1 and 1 markers, of which 105, 48, 11, 2, 1 and 1 lay
+  at x = 145 to 148.5 um, y = 76 to 81 um.
+* Vt repair: setup -0.8 ps, hold +0.0 ps at FF. Leakage recovery: setup -0.0 ps, hold +0.7 ps at FF; TT cell leakage
+  195.45 uW before recovery and 77.02 uW after it (-60.6%).
+* ECO stage (as the log of trial ``spare-6``, whose first reroute is the same computation on the same inputs): one
+  cell sized for setup, 6 hold buffers, 18 nets routed again. The reroute ran its 30 iterations and left the same
+  short, which the stage accepts, since it found one.
+
+The short lies inside ``_94395_`` (OA211x2_ASAP7_75t_SL at x = 146.340 to 146.772 um, y = 77.760 to 78.030 um), between
+the nets of its pins A1 and B. The cell sits under the M5 VDD and VSS strap pair at x = 146.4 um, in the multiplexer
+cluster at x = 140 to 160 um where earlier runs also left their last violations (``closure_2.rst``). Each M5 strap
+drops a via stack to every M2 rail of its net, and the M3 pads of those stacks leave few M3 tracks for the pins of a
+cell below the pair.
+
+The hold ECO's setup miss was not reproduced here, since the run stopped before the ECO. At the leakage stage's
+database, the enable of ``u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg`` was the block's worst setup endpoint
+in the flow's timer (-0.03 ps, from ``u_feature_fetch.lanes[1].staged[135]`` through 13 SLVT cells, the last a NOR2x2
+driving 16.1 fF at 95.7 ps of slew into the gate, whose setup time there is 56.6 ps). Its hold slack is 135.7 ps at FF,
+so the ECO puts no hold buffer on it, and no cell of a path with under 20 ps of setup gets a slower twin. What took
+that path 14.6 ps below zero after the ECO was not found.
+
+Trial spare-6
+-------------
+
+A copy of run ``full-15``'s build folder up to the leakage stage, with the ECO stage and everything after it from the
+change of ``flow/eco.tcl`` and ``flow/reroute.tcl`` that is now committed: where the reroute leaves violations, each
+cell whose box holds one, that has a pin on one of its nets and that lies within 0.3 um of an M5 strap moves along its
+row to the nearest free sites clear of the straps, and its nets and the violation's nets are routed again. (The trial
+also carried a setup guard on the hold ECO's buffers, which is not committed; the hold ECO had not run when this was
+written.)
+
+``_94395_`` moved 0.702 um to the west, which ``detailed_placement`` accepted without moving anything else. The second
+reroute, of 5 nets, read 187 violations after its first iteration, then 75, 67, 24, 9, 8 and 8, and 1 from the eighth
+iteration to the last. The router's report then named the same short at the same place (x = 146.515 to 146.552 um,
+y = 77.868 to 77.886 um), but in the database neither net has a wire there any more: ``_48880_`` now runs at x = 145.8
+to 145.9 um, and the M2 wire of ``_03565_`` nearest the spot lies at y = 77.904 to 77.922 um. The stage counted the one
+marker, so its gate reads ``GATE MISS 5_4_eco: ... left setup 2.4 ps, hold 3.2 ps, 0 slew pins, 1 routing
+violations``.
+
+Sign-off's routing check on the trial's final database (``signoff run signoff/upupa_rvb.toml --only routing``) passed
+all 6 items: no short and no rule violation. The flow's timer after the ECO stage read setup +2.4 ps and hold +3.2 ps
+at FF, with no pin over the slew limit, before the new extraction.
