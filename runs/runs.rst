@@ -42,7 +42,7 @@ spare-3   (tree)   clock tree      -1.1     -1.9       +29.4 / +9.9     n/a     
 spare-4   2e4f74b  GDS, sign-off   +3.1     0          +22.8 / -0.9     0         0     8,655, 58.5%
 spare-5   (tree)   global route    +7.4     0          +19.9 / +10.0    0         n/a   n/r
 full-15   8eb38ea  ECO stage       -0.0     -0.0       +20.9 / +0.7     0         1     n/r
-spare-6   (tree)   GDS, routing    +2.4     0          +20.9 / +3.2     n/a       0     n/r
+spare-6   f01ec13  GDS, sign-off   +2.5     0          +20.9 / +3.2     n/a       0     n/r
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -70,6 +70,6 @@ Records:
 
 ``spare-1`` to ``spare-5``: working folders with ``full-14``'s build copied up to global placement (``spare-3`` to ``spare-5``: up to ``spare-2``'s stitched placement; ``spare-5`` in a scratch folder, its two stages run by hand), ``make`` in a clone of the commit named with the copied stages' stamps renewed; ``spare-1``'s ECO stage from 4f8febf and its sign-off on a copy with the tie nets renamed, ``spare-2``'s ECO stage from c90499f; ``spare-4``'s ECO stage from 2e4f74b; slack and area of ``spare-1``, ``spare-2`` and ``spare-4`` from their sign-off runs (all failed, ``spares.rst``), ``spare-3`` and ``spare-5`` from their last stage report (``runs/spares.rst``).
 
-``full-15``: fresh clone of 8eb38ea with an empty build folder, ``make signoff``, stopped during the ECO stage's reroute; slack from the leakage stage's report, DRC the detailed router's count (``clean_run.rst``). ``spare-6``: a copy of ``full-15``'s build folder up to the leakage stage, its ECO stage and later from the change committed after 8eb38ea (with a hold ECO guard that was not committed); slack from its ECO stage's report before the new extraction, DRC from sign-off's routing check on its final database (``clean_run.rst``).
+``full-15``: fresh clone of 8eb38ea with an empty build folder, ``make signoff``, stopped during the ECO stage's reroute; slack from the leakage stage's report, DRC the detailed router's count (``clean_run.rst``). ``spare-6``: a copy of ``full-15``'s build folder up to the leakage stage, its ECO stage and later from the change committed after 8eb38ea (with a hold ECO guard that was not committed); slack and DRC from sign-off of its final database, whose full run had not ended when this was written (``clean_run.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

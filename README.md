@@ -20,7 +20,7 @@ Release 1.2 is release 1.1 with a hold ECO on its final database (`eco/`), which
 
 ## Status
 
-**Main is ahead of the releases: its flow puts spare cells into the base layout, and release 1.3 is not made yet.** A stage after global placement (`flow/spares.tcl`) places 666 spare cells and 78 tie cells in 39 islands for metal-only ECOs, and `make check-spares` checks them on the final layout (`runs/spares.rst`). In trial spare-2 (from run full-14's global placement at 51eef74) the base with spares met setup (+2.9 ps) and hold (+3.2 ps at FF), routed clean and passed every sign-off check but three: the port-register skew (56.1 ps against 44.45 ps at SS), 7 pins over the slew limit (326.4 ps against 320 ps) and `rebuilt` (the committed views are still release 1.1's). The flow's ECO stage now buffers those far loads (318.9 ps in the flow's extraction on that database, not yet signed off). The clock tree's port step now lets the latest port register come to 328 ps where that brings the port registers closer to the mean. Allowed 335 ps (trial spare-4, routed and signed off) the port skew and every slew passed sign-off, which failed only hold at FF by 0.93 ps at one chain head (a spare flop behind scan_in[0]), and the project's clock report failed the latest port register at 357.8 ps against 350 ps. The flow's ECO stage now repairs hold up to its 3 ps margin, and the port step allows 328 ps, which read 332.5 ps at global route with the port registers inside the skew window (trial spare-5, not routed). These misses stand in `signoff/pending`. `make signoff` at 8eb38ea from clean checkouts also failed two items. One short on M2 between `_03565_` and `_48880_` (routing and LVS, both configurations) stood at the pins of a cell under the M5 VDD and VSS strap pair at x = 146.4 um, and detailed routing and the ECO stage's reroute each left it after 30 iterations (run full-15). The ECO stage now moves such a cell along its row off the pair and routes its nets again; on run full-15's databases that cleared it, and sign-off's routing check passed all 6 items (trial spare-6; the trial's full sign-off had not finished at this commit). Setup at SS after the hold ECO missed by 14.6 ps at the enable of the clock gate `u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg`, with its cause not found; it stands in `signoff/pending` (`runs/clean_run.rst`). Release 1.2 stays the hand-off until a base with spares signs off.
+**Main is ahead of the releases: its flow puts spare cells into the base layout, and release 1.3 is not made yet.** A stage after global placement (`flow/spares.tcl`) places 666 spare cells and 78 tie cells in 39 islands for metal-only ECOs, and `make check-spares` checks them on the final layout (`runs/spares.rst`). In trial spare-2 (from run full-14's global placement at 51eef74) the base with spares met setup (+2.9 ps) and hold (+3.2 ps at FF), routed clean and passed every sign-off check but three: the port-register skew (56.1 ps against 44.45 ps at SS), 7 pins over the slew limit (326.4 ps against 320 ps) and `rebuilt` (the committed views are still release 1.1's). The flow's ECO stage now buffers those far loads (318.9 ps in the flow's extraction on that database, not yet signed off). The clock tree's port step now lets the latest port register come to 328 ps where that brings the port registers closer to the mean. Allowed 335 ps (trial spare-4, routed and signed off) the port skew and every slew passed sign-off, which failed only hold at FF by 0.93 ps at one chain head (a spare flop behind scan_in[0]), and the project's clock report failed the latest port register at 357.8 ps against 350 ps. The flow's ECO stage now repairs hold up to its 3 ps margin, and the port step allows 328 ps, which read 332.5 ps at global route with the port registers inside the skew window (trial spare-5, not routed). These misses stand in `signoff/pending`. `make signoff` at 8eb38ea from clean checkouts also failed two items. One short on M2 between `_03565_` and `_48880_` (routing and LVS, both configurations) stood at the pins of a cell under the M5 VDD and VSS strap pair at x = 146.4 um, and detailed routing and the ECO stage's reroute each left it after 30 iterations (run full-15). The ECO stage now moves such a cell along its row off the pair and routes its nets again; on run full-15's databases that cleared it (trial spare-6): sign-off passed routing (6 of 6) and LVS (7 of 7), setup +2.5 ps at SS and hold +3.2 ps at FF, so the pending row for hold at FF is gone, and failed 9 pins over the slew limit at SS (worst 0.3302 ns against 0.32 ns) on the net that the second reroute lengthened, which now stands in `signoff/pending`; its drc and last checks, the hold ECO and the project's checks had not finished. Setup at SS after the hold ECO missed by 14.6 ps at the enable of the clock gate `u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg`, with its cause not found; it stands in `signoff/pending` (`runs/clean_run.rst`). Release 1.2 stays the hand-off until a base with spares signs off.
 
 **Status: SIGNOFF PASS, release 1.2, run full-14 at commit 79aaea6.** Run full-14 is `make signoff` from a fresh clone: started at 90560bb with an empty build folder, stopped during detailed routing by a script of ours, and resumed from a fresh clone of 79aaea6 at the same path with the same build folder, with no change to the checkout from there on (`runs/release.rst`). The frozen design repeated run full-13 and gave **SIGNOFF PASS** (31 passed, record 21 of 21). The hold ECO gave **SIGNOFF PASS** with its own configuration (32 passed: frozen, rebuilt, the 6 ps hold goal and record among them), every project check passed on both layouts, and `signoff run signoff/upupa_rvb_eco.toml --release` in the same folder gave **SIGNOFF PASS**. The ECO took hold at FF from +2.7 to +9.95 ps, and setup from +3.3 to +2.6 ps (`runs/hold_eco.rst`).
 
@@ -77,7 +77,7 @@ Open and weak points:
 * The worst signal slew is 0.3198 ns against 0.32 ns and setup +2.6 ps in release 1.2 (+3.3 ps in 1.1; estimates), so a small change of the layout can break either. Release 1.1's hold at FF is +2.7 ps, which the SoC's flat timing may not keep; release 1.2 has +9.95 ps (estimates).
 * The hold ECO's reroute moved the access stack of the clock port buffer's output net (`clknet_port14675`) by 36 nm even with the clock rule off, which cost 0.7 ps of setup on a path through its two branches; why the router redoes that access was not found. The hold margin inside the SoC was not measured, and why the flow's timer reads hold at the quantizer's column registers 2 ps better than sign-off was not traced.
 * Release 1.3 (spares, with the hold ECO on top) is not made. The base with spares misses the port-register skew (56.1 ps against 44.45 ps at SS in trial spare-2): the tree came out about 10 ps deeper, and the port step can only take delay buffers off, which left the ingress port registers 51 ps early. Clocking the spare flops from buffers of their own after the tree made it worse (trial spare-3). With the port step's allowance at 335 ps (trial spare-4) sign-off's port skew passed on the final layout, and the latest port register came to 357.8 ps against the specification's 350 ps; the port registers' spread widened by 16 ps from global route to the final layout. At 328 ps (trial spare-5) the latest read 332.5 ps at global route with 8.4 ps left in the skew window and 0.5 ps of clock-pin slew; the same widening would take the earliest port register just outside the window. It was not routed. The slew fix and the hold repair in the ECO stage are judged by the flow's extraction only, and the hold ECO has not completed on a base with spares.
-* The ECO stage's move of a cell off a strap pair is judged by one trial (spare-6), whose routing passed sign-off's check; a full sign-off of main's flow with it has not run. After the move the router's report still named the short at the cell's former place, where neither net has a wire, so the stage's gate reads one routing violation where sign-off finds none. What took the hold ECO's setup 14.6 ps below zero at a skid gate's enable, the frozen design's worst setup endpoint before the ECO stage, was not found.
+* The ECO stage's move of a cell off a strap pair is judged by one trial (spare-6), whose routing and LVS passed sign-off; it reroutes after the stage's slew repair, and in that trial left 9 pins over the slew limit at SS (0.3302 ns). A full `make signoff` of main's flow with it has not run. After the move the router's report still named the short at the cell's former place, where neither net has a wire, so the stage's gate reads one routing violation where sign-off finds none. What took the hold ECO's setup 14.6 ps below zero at a skid gate's enable, the frozen design's worst setup endpoint before the ECO stage, was not found.
 * In the slow view the egress outputs meet their budget up to 27.9 fF (bev_tkeep) and 31.4 fF (bev_tdata) against the budget's 10 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
 * Leakage recovery started from the database after the Vt repair at -2.1 ps of setup, not from a timing-clean one, and kept -2.1 ps as its limit; the ECO stage closed the path afterwards.
 * TT cell leakage after recovery is 53.96 uW, against 50.91 uW in run full-9 (SLVT 3.6% against 3.2%). Where the difference comes from was not studied.
