@@ -66,11 +66,12 @@ Sign-off's routing check on the trial's final database (``signoff run signoff/up
 all 6 items: no short and no rule violation. The flow's timer after the ECO stage read setup +2.4 ps and hold +3.2 ps
 at FF, with no pin over the slew limit, before the new extraction.
 
-The trial's full sign-off of the frozen configuration (``make signoff``, its ``signoff run``) had given these results
-when this record was written, with drc, ir and the last checks still running:
+The trial's full sign-off of the frozen configuration (``make signoff``, its ``signoff run``) gave ``SIGNOFF FAIL ...
+28 passed; failed: slack, electrical; open: rebuilt; not applicable: frozen, antenna, levels``:
 
-* Passed: lvs (7 of 7), equiv, structure, design, placement, crossings, grid, macros, parasitics, corners, gatesim,
-  exceptions, constrained, clocks (10 of 10, port skew among them), sdc, power, bench and coverage.
+* Passed: routing (6 of 6), lvs (7 of 7), drc (3 of 3), clocks (10 of 10, port skew among them), ir, power, equiv,
+  structure, design, placement, crossings, grid, macros, parasitics, corners, gatesim, exceptions, constrained, sdc,
+  rtl, bench, coverage, mutants, goals, faults and record (21 of 21).
 * slack: setup +2.5 ps at SS (``u_feature_fetch.lanes[0].staged[136]`` to the enable of
   ``u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg``), hold +20.9 ps at SS, +14.7 ps at TT and +3.2 ps at FF.
   The check failed only on the pending row for hold at FF, under which nothing failed; the row is removed.
@@ -79,4 +80,4 @@ when this record was written, with drc, ir and the last checks still running:
   and the ECO stage's slew repair runs before that reroute. This stands in ``signoff/pending``.
 * rebuilt: open, as listed (the committed views are releases 1.1 and 1.2's).
 
-The hold ECO, its sign-off and the project's checks on this layout had not run.
+The hold ECO, its sign-off and the project's checks on this layout had not finished when this was written.

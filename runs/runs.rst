@@ -70,6 +70,6 @@ Records:
 
 ``spare-1`` to ``spare-5``: working folders with ``full-14``'s build copied up to global placement (``spare-3`` to ``spare-5``: up to ``spare-2``'s stitched placement; ``spare-5`` in a scratch folder, its two stages run by hand), ``make`` in a clone of the commit named with the copied stages' stamps renewed; ``spare-1``'s ECO stage from 4f8febf and its sign-off on a copy with the tie nets renamed, ``spare-2``'s ECO stage from c90499f; ``spare-4``'s ECO stage from 2e4f74b; slack and area of ``spare-1``, ``spare-2`` and ``spare-4`` from their sign-off runs (all failed, ``spares.rst``), ``spare-3`` and ``spare-5`` from their last stage report (``runs/spares.rst``).
 
-``full-15``: fresh clone of 8eb38ea with an empty build folder, ``make signoff``, stopped during the ECO stage's reroute; slack from the leakage stage's report, DRC the detailed router's count (``clean_run.rst``). ``spare-6``: a copy of ``full-15``'s build folder up to the leakage stage, its ECO stage and later from the change committed after 8eb38ea (with a hold ECO guard that was not committed); slack and DRC from sign-off of its final database, whose full run had not ended when this was written (``clean_run.rst``).
+``full-15``: fresh clone of 8eb38ea with an empty build folder, ``make signoff``, stopped during the ECO stage's reroute; slack from the leakage stage's report, DRC the detailed router's count (``clean_run.rst``). ``spare-6``: a copy of ``full-15``'s build folder up to the leakage stage, its ECO stage and later from the change committed after 8eb38ea (with a hold ECO guard that was not committed); slack and DRC from the sign-off run of its final database (SIGNOFF FAIL: slew and a stale pending row, ``clean_run.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

@@ -20,7 +20,7 @@ Release 1.2 is release 1.1 with a hold ECO on its final database (`eco/`), which
 
 ## Status
 
-**Main is ahead of the releases: its flow puts spare cells into the base layout, and release 1.3 is not made yet.** A stage after global placement (`flow/spares.tcl`) places 666 spare cells and 78 tie cells in 39 islands for metal-only ECOs, and `make check-spares` checks them on the final layout (`runs/spares.rst`). In trial spare-2 (from run full-14's global placement at 51eef74) the base with spares met setup (+2.9 ps) and hold (+3.2 ps at FF), routed clean and passed every sign-off check but three: the port-register skew (56.1 ps against 44.45 ps at SS), 7 pins over the slew limit (326.4 ps against 320 ps) and `rebuilt` (the committed views are still release 1.1's). The flow's ECO stage now buffers those far loads (318.9 ps in the flow's extraction on that database, not yet signed off). The clock tree's port step now lets the latest port register come to 328 ps where that brings the port registers closer to the mean. Allowed 335 ps (trial spare-4, routed and signed off) the port skew and every slew passed sign-off, which failed only hold at FF by 0.93 ps at one chain head (a spare flop behind scan_in[0]), and the project's clock report failed the latest port register at 357.8 ps against 350 ps. The flow's ECO stage now repairs hold up to its 3 ps margin, and the port step allows 328 ps, which read 332.5 ps at global route with the port registers inside the skew window (trial spare-5, not routed). These misses stand in `signoff/pending`. `make signoff` at 8eb38ea from clean checkouts also failed two items. One short on M2 between `_03565_` and `_48880_` (routing and LVS, both configurations) stood at the pins of a cell under the M5 VDD and VSS strap pair at x = 146.4 um, and detailed routing and the ECO stage's reroute each left it after 30 iterations (run full-15). The ECO stage now moves such a cell along its row off the pair and routes its nets again; on run full-15's databases that cleared it (trial spare-6): sign-off passed routing (6 of 6) and LVS (7 of 7), setup +2.5 ps at SS and hold +3.2 ps at FF, so the pending row for hold at FF is gone, and failed 9 pins over the slew limit at SS (worst 0.3302 ns against 0.32 ns) on the net that the second reroute lengthened, which now stands in `signoff/pending`; its drc and last checks, the hold ECO and the project's checks had not finished. Setup at SS after the hold ECO missed by 14.6 ps at the enable of the clock gate `u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg`, with its cause not found; it stands in `signoff/pending` (`runs/clean_run.rst`). Release 1.2 stays the hand-off until a base with spares signs off.
+**Main is ahead of the releases: its flow puts spare cells into the base layout, and release 1.3 is not made yet.** A stage after global placement (`flow/spares.tcl`) places 666 spare cells and 78 tie cells in 39 islands for metal-only ECOs, and `make check-spares` checks them on the final layout (`runs/spares.rst`). In trial spare-2 (from run full-14's global placement at 51eef74) the base with spares met setup (+2.9 ps) and hold (+3.2 ps at FF), routed clean and passed every sign-off check but three: the port-register skew (56.1 ps against 44.45 ps at SS), 7 pins over the slew limit (326.4 ps against 320 ps) and `rebuilt` (the committed views are still release 1.1's). The flow's ECO stage now buffers those far loads (318.9 ps in the flow's extraction on that database, not yet signed off). The clock tree's port step now lets the latest port register come to 328 ps where that brings the port registers closer to the mean. Allowed 335 ps (trial spare-4, routed and signed off) the port skew and every slew passed sign-off, which failed only hold at FF by 0.93 ps at one chain head (a spare flop behind scan_in[0]), and the project's clock report failed the latest port register at 357.8 ps against 350 ps. The flow's ECO stage now repairs hold up to its 3 ps margin, and the port step allows 328 ps, which read 332.5 ps at global route with the port registers inside the skew window (trial spare-5, not routed). These misses stand in `signoff/pending`. `make signoff` at 8eb38ea from clean checkouts also failed two items. One short on M2 between `_03565_` and `_48880_` (routing and LVS, both configurations) stood at the pins of a cell under the M5 VDD and VSS strap pair at x = 146.4 um, and detailed routing and the ECO stage's reroute each left it after 30 iterations (run full-15). The ECO stage now moves such a cell along its row off the pair and routes its nets again; on run full-15's databases that cleared it (trial spare-6): sign-off passed routing (6 of 6) and LVS (7 of 7), setup +2.5 ps at SS and hold +3.2 ps at FF, so the pending row for hold at FF is gone, and failed 9 pins over the slew limit at SS (worst 0.3302 ns against 0.32 ns) on the net that the second reroute lengthened, which now stands in `signoff/pending`; drc passed too (28 passed in all, `rebuilt` open as listed); the hold ECO and the project's checks on it had not finished. Setup at SS after the hold ECO missed by 14.6 ps at the enable of the clock gate `u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg`, with its cause not found; it stands in `signoff/pending` (`runs/clean_run.rst`). Release 1.2 stays the hand-off until a base with spares signs off.
 
 **Status: SIGNOFF PASS, release 1.2, run full-14 at commit 79aaea6.** Run full-14 is `make signoff` from a fresh clone: started at 90560bb with an empty build folder, stopped during detailed routing by a script of ours, and resumed from a fresh clone of 79aaea6 at the same path with the same build folder, with no change to the checkout from there on (`runs/release.rst`). The frozen design repeated run full-13 and gave **SIGNOFF PASS** (31 passed, record 21 of 21). The hold ECO gave **SIGNOFF PASS** with its own configuration (32 passed: frozen, rebuilt, the 6 ps hold goal and record among them), every project check passed on both layouts, and `signoff run signoff/upupa_rvb_eco.toml --release` in the same folder gave **SIGNOFF PASS**. The ECO took hold at FF from +2.7 to +9.95 ps, and setup from +3.3 to +2.6 ps (`runs/hold_eco.rst`).
 
