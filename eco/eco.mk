@@ -22,16 +22,16 @@ $(ECO_FLOW)/libraries.tcl $(ECO_FLOW)/reports/scan_chains.txt: $(ECO_FLOW)/%: $(
 
 # HOLD BUFFERS AND TWINS
 
-# The release's last routing report gives the violations that the ECO's reroute may not exceed.
-$(FLOW_DIR)/reports/5_4_eco.eco.txt: $(FLOW_DIR)/5_4_eco.odb
+# The frozen design's last ECO round gives the routing violations that the hold ECO's reroute may not exceed.
+$(FLOW_DIR)/reports/5_5_eco2.eco.txt: $(FLOW_DIR)/5_5_eco2.odb
 
 $(ECO_FLOW)/stamps/7_1_hold.sum: eco/hold.tcl flow/reroute.tcl eco/wire_guard.tcl $(ECO_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef \
-	$(FLOW_DIR)/reports/5_4_eco.eco.txt
+	$(FLOW_DIR)/reports/5_5_eco2.eco.txt
 
 $(ECO_FLOW)/7_1_hold.odb: $(ECO_FLOW)/stamps/7_1_hold.sum
 	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
-	found=$$(sed -n 's/^left .* \([0-9][0-9]*\) routing violations$$/\1/p' $(FLOW_DIR)/reports/5_4_eco.eco.txt); \
-	test -n "$$found" || { echo "no routing violation count in $(FLOW_DIR)/reports/5_4_eco.eco.txt"; exit 1; }; \
+	found=$$(sed -n 's/^left .* \([0-9][0-9]*\) routing violations$$/\1/p' $(FLOW_DIR)/reports/5_5_eco2.eco.txt); \
+	test -n "$$found" || { echo "no routing violation count in $(FLOW_DIR)/reports/5_5_eco2.eco.txt"; exit 1; }; \
 	FLOW_DIR=$(ECO_FLOW) STAGE_INPUT=$(FLOW_DIR)/6_final.odb STAGE_OUTPUT=$@ STAGE_NAME=7_1_hold \
 		EXTRACT_SPEF=$(FLOW_DIR)/6_final.slow.spef ECO_FOUND_VIOLATIONS=$$found \
 		openroad -exit -no_splash -threads 8 eco/hold.tcl 2>&1 | tee $(ECO_FLOW)/logs/7_1_hold.log; test $${PIPESTATUS[0]} -eq 0

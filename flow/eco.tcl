@@ -29,9 +29,15 @@ proc status_line {label} {
     return [format "%s  %d pins over max slew" [timing_line $label] [llength [slew_violators]]]
 }
 
-set drc_report $::env(FLOW_DIR)/reports/5_2_route.drc.rpt
+# The routing report of the database that the stage starts from: detailed routing's for the first round, the first
+# round's own for the second (ECO_DRC_REPORT).
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+    set drc_report $::env(ECO_DRC_REPORT)
+} else {
+    set drc_report $::env(FLOW_DIR)/reports/5_2_route.drc.rpt
+}
 if {![file exists $drc_report]} {
-    error "no detailed-route report $drc_report"
+    error "no routing report $drc_report"
 }
 set found_markers [regexp -all -line {^\s*violation type:} [read_file $drc_report]]
 set found_setup [sta::worst_slack -scene slow -max]
@@ -103,7 +109,10 @@ puts [join $report \n]
 # then runs it again with ECO_NO_ROUTE set, which keeps only the Vt twins.
 set markers $found_markers
 set drc_nets {}
-foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read_file $drc_report]] {
+# The second round counts the violations that the first round's reroutes left and does not route their nets again
+# (ECO_ROUTE_VIOLATIONS=0).
+set route_violations [expr {![info exists ::env(ECO_ROUTE_VIOLATIONS)] || $::env(ECO_ROUTE_VIOLATIONS)}]
+foreach {-> name} [regexp -all -inline -line {net:(\S+)} [expr {$route_violations ? [read_file $drc_report] : ""}]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ {}} $name]]
@@ -134,6 +143,8 @@ set eco_hold_margin 3.0
 set held [expr {$reroute && [worst_hold] < $eco_hold_margin}]
 if {[info exists ::env(ECO_NO_ROUTE)] || !$reroute || (![dict size $drc_nets] && !$new_cells && !$sized && !$held)} {
     lappend report "no reroute: ECO_REROUTE is off, nothing is left for it, or it was refused before"
+    # The stage's routing report names what its database has, which is then the starting database's.
+    file copy -force $drc_report $::env(FLOW_DIR)/reports/$::env(STAGE_NAME).drc.rpt
     refill
 } else {
     set before {}

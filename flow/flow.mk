@@ -92,7 +92,7 @@ $(eval $(call STAGE,5_1_grt,global_route,4_1_cts))
 $(eval $(call STAGE,5_2_route,detail_route,5_1_grt,12))
 
 # Stages with a gate (flow/gate.tcl) count it among their inputs.
-$(FLOW_DIR)/stamps/5_1_grt.sum $(FLOW_DIR)/stamps/5_2_route.sum $(FLOW_DIR)/stamps/5_4_eco.sum: flow/gate.tcl
+$(FLOW_DIR)/stamps/5_1_grt.sum $(FLOW_DIR)/stamps/5_2_route.sum $(FLOW_DIR)/stamps/5_4_eco.sum $(FLOW_DIR)/stamps/5_5_eco2.sum: flow/gate.tcl
 
 $(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/4_1_cts.odb
 
@@ -143,15 +143,32 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/stamps/5_4_eco.sum
 		{ rm -f $@; echo "ECO reroute refused (see $(FLOW_DIR)/logs/5_4_eco.log): the stage runs again without it"; }
 	test -s $@ || { $(ECO_RUN) ECO_NO_ROUTE=1 $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco_vt.log; test $${PIPESTATUS[0]} -eq 0; }
 
+# Second ECO round, on the extraction of the first round's database. The first round's reroutes change wires whose
+# delays it read from the extraction before them: in trial spare-6 a net rerouted after a cell moved off a strap pair
+# came out 10 ps over the slew limit at sign-off. This round times the new wires, takes Vt twins for what they break,
+# and reroutes only for what the twins leave. It counts the routing violations that the first round left and does not
+# route their nets again.
+$(FLOW_DIR)/stamps/5_5_eco2.sum: flow/eco.tcl flow/reroute.tcl eco/wire_guard.tcl $(VT_COMMON) $(FLOW_DIR)/5_4_eco.odb
+
+ECO2_RUN = STAGE_INPUT=$(FLOW_DIR)/5_4_eco.odb STAGE_OUTPUT=$@ STAGE_NAME=5_5_eco2 EXTRACT_SPEF=$(FLOW_DIR)/5_4_eco.spef \
+	ECO_DRC_REPORT=$(FLOW_DIR)/reports/5_4_eco.drc.rpt ECO_ROUTE_VIOLATIONS=0
+
+$(FLOW_DIR)/5_5_eco2.odb: $(FLOW_DIR)/stamps/5_5_eco2.sum
+	$(call EXTRACT,$(FLOW_DIR)/5_4_eco.odb,$(FLOW_DIR)/5_4_eco.spef)
+	rm -f $@
+	$(ECO2_RUN) ECO_REROUTE=$(ECO_REROUTE) $(ECO_OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_5_eco2.log 2>&1 || \
+		{ rm -f $@; echo "ECO reroute refused (see $(FLOW_DIR)/logs/5_5_eco2.log): the stage runs again without it"; }
+	test -s $@ || { $(ECO2_RUN) ECO_NO_ROUTE=1 $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_5_eco2_vt.log; test $${PIPESTATUS[0]} -eq 0; }
+
 # FINAL
 
 # ASAP7 has one set of extraction rules, so the fast SPEF is a copy of the slow one.
-$(FLOW_DIR)/stamps/6_final.sum: flow/final.tcl flow/extract.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_4_eco.odb
+$(FLOW_DIR)/stamps/6_final.sum: flow/final.tcl flow/extract.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_5_eco2.odb
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/6_final.sum
-	$(call EXTRACT,$(FLOW_DIR)/5_4_eco.odb,$(FLOW_DIR)/6_final.slow.spef)
+	$(call EXTRACT,$(FLOW_DIR)/5_5_eco2.odb,$(FLOW_DIR)/6_final.slow.spef)
 	cp $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef
-	STAGE_INPUT=$(FLOW_DIR)/5_4_eco.odb STAGE_OUTPUT=$@ STAGE_NAME=6_final EXTRACT_SPEF=$(FLOW_DIR)/6_final.slow.spef \
+	STAGE_INPUT=$(FLOW_DIR)/5_5_eco2.odb STAGE_OUTPUT=$@ STAGE_NAME=6_final EXTRACT_SPEF=$(FLOW_DIR)/6_final.slow.spef \
 		$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef: $(FLOW_DIR)/6_final.odb
