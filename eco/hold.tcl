@@ -194,6 +194,16 @@ foreach row $left {
     for {set count 0} {$count < 3 && [endpoint_hold [get_pins $pin_name] fast] < $target} {incr count} {
         set iterm [$capture findITerm [file tail $pin_name]]
         set net [$iterm getNet]
+        # A buffer takes the capture pin off its net, and the reroute then routes that whole net again from its driver.
+        # A net whose driver has less than the setup room keeps its pins, and the endpoint stays below the target.
+        set driver [$net getFirstOutput]
+        set driver_setup [expr {$driver eq "NULL" ? 1e30 : [get_property [sta::find_pin [$driver getName]] slack_max]}]
+        if {$driver_setup ne "" && $driver_setup < $setup_room} {
+            lappend report [format "  %s: no buffer, its net %s has %.1f ps of setup at its driver %s" $pin_name \
+                [$net getName] $driver_setup [$driver getName]]
+            set count -1
+            break
+        }
         dict set touched [$net getName] 1
         lassign [$capture getLocation] x y
         set name eco_hold_[incr index]
@@ -208,8 +218,8 @@ foreach row $left {
         set name [$buffer getName]
         lappend buffers $name
     }
-    if {[endpoint_hold [get_pins $pin_name] fast] < $target} {
-        lappend report "  $pin_name stays below $target ps after three buffers"
+    if {$count >= 0 && [endpoint_hold [get_pins $pin_name] fast] < $target} {
+        lappend report "  $pin_name stays below $target ps after $count buffers"
     }
 }
 lappend report [format "%s  %d hold buffers" [timing_line "hold buffers"] [llength $buffers]]
