@@ -81,3 +81,41 @@ The trial's full sign-off of the frozen configuration (``make signoff``, its ``s
 * rebuilt: open, as listed (the committed views are releases 1.1 and 1.2's).
 
 The hold ECO, its sign-off and the project's checks on this layout had not finished when this was written.
+
+Trial spare-7: the second ECO round
+-----------------------------------
+
+The stage ``5_5_eco2`` (``flow/eco.tcl`` run a second time, at 818cf73) by hand on trial ``spare-6``'s ECO database,
+with the extraction of that database that ``spare-6``'s final stage had read, at six threads. It found setup +2.5 ps,
+hold +3.2 ps at FF, 9 pins over the slew limit and the router's one marker. Its slew step moved the driver of
+``_03565_``, ``u_scatter.u_occupancy.rows[1].bits_q[7]`` (SDFHx1), from LVT to SLVT, after which its timer read no pin
+over the limit; nothing was left for a reroute, and the stage took 261 s. The trial went no further; run ``full-16``
+repeats it from the same inputs.
+
+Trial hold-4: the hold ECO's setup miss reproduced
+--------------------------------------------------
+
+``eco/hold.tcl`` at f608220, by hand at eight threads on trial ``spare-6``'s final database and its extraction. It found
+132 endpoints below its 10.5 ps target, took 133 cells to a slower twin (hold at FF from +3.2 to +6.0 ps) and put 10
+hold buffers in (+10.5 ps), then routed 20 nets again with no violation (25 nets changed, 5 of them not asked for;
+wire guard passed). Its timer, which still read the base's extraction for the rerouted nets, gave setup +2.5 ps. It
+took 80 minutes beside other runs, 50 of them in the search for endpoints.
+
+A new extraction of its database read setup -14.63 ps at SS, from ``u_feature_fetch.lanes[0].staged[135]`` to the
+enable of ``u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg``: the clean-checkout figure (-14.637 ps). The same
+path on the base read +3.46 ps. The flop's own delay fell by 0.7 ps and every stage after ``place13641`` stayed within
+0.2 ps; the difference lies in the first net:
+
+========================================== ============ ============
+Stage                                       base         after ECO
+========================================== ============ ============
+``_06306_`` (``staged[135]/QN``), load      28.62 fF     32.14 fF
+slew at ``staged[135]/QN``                  88.3 ps      99.0 ps
+delay of ``place13641`` (BUFx2, LVT)        88.05 ps     106.55 ps
+========================================== ============ ============
+
+``_06306_`` was the first of the 20 nets routed again: the ECO put a hold buffer in front of
+``u_scatter.read_occupied_stage_q[0]/SI`` (a scan hop, +5.95 ps at FF), which takes that pin off ``_06306_``, so the
+whole net was routed again from its driver, whose setup slack was 3.46 ps. Slower twins keep 20 ps of setup room at
+every pin of the cell; buffers had no such guard. The hold ECO now puts no buffer on a net whose driver has less than
+that room, and the endpoint stays below the target, named in its report.
