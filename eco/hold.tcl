@@ -14,6 +14,8 @@ set_global_routing_layer_adjustment M6 0
 # to 9 ps, 10.0 against 7.4 ps), while scan inputs agreed. The ECO works to 10.5 ps.
 set target 10.5
 set setup_room 20.0
+# A capture flop whose endpoint gets no buffer (below) may take slower twins down to the ECO stage's setup margin.
+set capture_margin 3.0
 set buffer_cell BUFx2_ASAP7_75t_R
 set units [$block getDbUnitsPerMicron]
 
@@ -201,6 +203,29 @@ foreach row $left {
         if {$driver_setup ne "" && $driver_setup < $setup_room} {
             lappend report [format "  %s: no buffer, its net %s has %.1f ps of setup at its driver %s" $pin_name \
                 [$net getName] $driver_setup [$driver getName]]
+            # Its capture flop takes slower twins instead while its pins keep the margin. A twin keeps its pins and
+            # wires, so the timer reads all that it changes.
+            while {[endpoint_hold [get_pins $pin_name] fast] < $target && [flavour $capture] in {SL L}} {
+                set master [twin $capture [dict get $slower [flavour $capture]]]
+                if {$master eq "NULL"} break
+                set original [$capture getMaster]
+                set setup_before [sta::worst_slack -scene slow -max]
+                set hold_before [worst_hold]
+                set electrical_before [electrical_misses]
+                set endpoint_before [endpoint_hold [get_pins $pin_name] fast]
+                $capture swapMaster $master
+                sta::delays_invalid
+                if {[pin_slack $capture setup] < $capture_margin || [sta::worst_slack -scene slow -max] < $setup_before ||
+                    [worst_hold] < $hold_before || [electrical_misses] > $electrical_before ||
+                    [endpoint_hold [get_pins $pin_name] fast] <= $endpoint_before} {
+                    $capture swapMaster $original
+                    sta::delays_invalid
+                    break
+                }
+                lappend twins "[$capture getName] [$original getName] -> [$master getName]"
+                lappend report [format "  %s: capture flop to %s, hold fast %.2f ps, its setup %.1f ps" $pin_name \
+                    [$master getName] [endpoint_hold [get_pins $pin_name] fast] [pin_slack $capture setup]]
+            }
             set count -1
             break
         }
