@@ -1,5 +1,5 @@
-Clean-checkout run at 8eb38ea: the short under the strap pair
-=============================================================
+Clean-checkout runs at 8eb38ea: the short under the strap pair and the hold ECO's setup miss
+=============================================================================================
 
 ``make signoff`` at 8eb38ea, run to the end from clean checkouts on two other machines of this kind, failed three
 sign-off items that ``signoff/pending`` did not list:
@@ -41,8 +41,8 @@ The hold ECO's setup miss was not reproduced here, since the run stopped before 
 database, the enable of ``u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg`` was the block's worst setup endpoint
 in the flow's timer (-0.03 ps, from ``u_feature_fetch.lanes[1].staged[135]`` through 13 SLVT cells, the last a NOR2x2
 driving 16.1 fF at 95.7 ps of slew into the gate, whose setup time there is 56.6 ps). Its hold slack is 135.7 ps at FF,
-so the ECO puts no hold buffer on it, and no cell of a path with under 20 ps of setup gets a slower twin. What took
-that path 14.6 ps below zero after the ECO was not found.
+so the ECO puts no hold buffer on it, and no cell of a path with under 20 ps of setup gets a slower twin. Trial
+``hold-4`` below found what took that path 14.6 ps below zero.
 
 Trial spare-6
 -------------
@@ -51,8 +51,8 @@ A copy of run ``full-15``'s build folder up to the leakage stage, with the ECO s
 change of ``flow/eco.tcl`` and ``flow/reroute.tcl`` that is now committed: where the reroute leaves violations, each
 cell whose box holds one, that has a pin on one of its nets and that lies within 0.3 um of an M5 strap moves along its
 row to the nearest free sites clear of the straps, and its nets and the violation's nets are routed again. (The trial
-also carried a setup guard on the hold ECO's buffers, which is not committed; the hold ECO had not run when this was
-written.)
+also carried a setup guard on the hold ECO's buffers, which was not committed. The trial's own run stopped before the hold ECO; trials ``hold-4`` and ``hold-5``
+below ran it on the trial's final database.)
 
 ``_94395_`` moved 0.702 um to the west, which ``detailed_placement`` accepted without moving anything else. The second
 reroute, of 5 nets, read 187 violations after its first iteration, then 75, 67, 24, 9, 8 and 8, and 1 from the eighth
@@ -80,7 +80,7 @@ The trial's full sign-off of the frozen configuration (``make signoff``, its ``s
   and the ECO stage's slew repair runs before that reroute. This stands in ``signoff/pending``.
 * rebuilt: open, as listed (the committed views are releases 1.1 and 1.2's).
 
-The hold ECO, its sign-off and the project's checks on this layout had not finished when this was written.
+The trial's own run was stopped before its hold ECO, the ECO's sign-off and the project's checks on its layout.
 
 Trial spare-7: the second ECO round
 -----------------------------------
@@ -119,3 +119,86 @@ delay of ``place13641`` (BUFx2, LVT)        88.05 ps     106.55 ps
 whole net was routed again from its driver, whose setup slack was 3.46 ps. Slower twins keep 20 ps of setup room at
 every pin of the cell; buffers had no such guard. The hold ECO now puts no buffer on a net whose driver has less than
 that room, and the endpoint stays below the target, named in its report.
+
+Trial hold-5: the setup guard
+-----------------------------
+
+``eco/hold.tcl`` at 17a661e on the same database as ``hold-4``. The guard named one endpoint,
+``u_scatter.read_occupied_stage_q[0]/SI``, whose net ``_06306_`` has 3.5 ps of setup at its driver; 9 buffers went in
+and 18 nets were routed again with no violation (none changed that was not asked for; wire guard passed). A new
+extraction of its database read setup +2.45 ps at SS, the base's figure (the same skid gate's enable, from
+``staged[136]``), and hold +5.95 ps at FF at that scan input, under the ECO configuration's 6 ps goal. The ECO's timer
+read -548.5 ps of setup right after the buffers went in, before they were legalized, and +2.5 ps after the full update
+at its end; that first reading was not traced.
+
+The general twin step had skipped the capture flop (SDFHx1, SLVT), since its D pin has 18.9 ps of setup, under the 20
+ps room. On the same database, with the new extraction, its twins gave:
+
+============ ====================== ================ ====================
+Flavour      hold at the SI pin, FF  setup at its D   block's worst setup
+============ ====================== ================ ====================
+SLVT         5.95 ps                 18.9 ps          +2.45 ps
+LVT          8.54 ps                 15.2 ps          +2.45 ps
+RVT          11.08 ps                11.3 ps          +2.45 ps
+============ ====================== ================ ====================
+
+A twin keeps its pins and wires, so the timer reads all of its effect. An endpoint that gets no buffer now takes its
+capture flop's slower twins while the flop keeps 3 ps of setup (4daf5c7).
+
+Run full-16
+-----------
+
+``make signoff`` at 818cf73 in run ``full-15``'s build folder, whose stages up to the leakage stage were kept, since
+their inputs had not changed; the ECO stage and everything after it ran again. The ECO stage repeated trial
+``spare-6``'s to the figure (``_94395_`` moved 0.702 um, left setup +2.4 ps, hold +3.2 ps at FF, the router's one
+marker), and the second ECO round repeated trial ``spare-7``'s (9 slew pins, one SLVT twin, no reroute). The frozen
+design's sign-off then failed only the slew row of ``signoff/pending``, under which nothing failed, and every project
+check and fault target passed. The slew and clock-report rows were taken out of ``signoff/pending`` (191cf03).
+
+The hold ECO had run 31 minutes, with the setup guard of 17a661e, when trial ``hold-5`` showed that the guard left a
+scan input under the ECO configuration's 6 ps goal. That run was stopped; the capture flop's twins were committed
+(4daf5c7), and at 4daf5c7 ``make eco`` and the project's checks on the ECO's layout ran, and beside them a second
+``signoff run`` of the frozen design with the pending list of 191cf03. The ECO configuration's ``signoff run`` ran at
+6fabad4, whose pending list no longer has the row for the ECO's setup miss (a first start at 4daf5c7, with that row
+still listed, was stopped after two minutes).
+
+The frozen design: ``SIGNOFF OPEN upupa_rvb (not signed off): 30 passed; open: rebuilt; not applicable: frozen,
+antenna, levels``.
+
+* slack: setup +2.5 ps at SS (``u_feature_fetch.lanes[0].staged[136]`` to the enable of
+  ``u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg``), hold +20.9 ps at SS, +14.7 ps at TT and +3.2 ps at FF
+  (``u_parser.pixel_index[1]`` to ``u_parser.rv_write_address[0]``).
+* electrical: no pin over the slew limit (worst 0.3106 ns at SS), worst load 19.59 fF against 23.04 fF.
+* clocks: port skew 35.6 ps at SS, 25.9 ps at TT, 20.9 ps at FF (at most 44.45 ps); clock-pin slew 45.3 ps at TT.
+* routing (6 of 6), lvs (7 of 7) and drc (3 of 3) passed; IR drop 1.10% on VDD and 1.19% on VSS; 52.81 mW on the
+  workload at TT; 48,228 cells, buffers and ties aside.
+* rebuilt: open, as listed (the committed views are releases 1.1 and 1.2's).
+
+The project's checks on the frozen layout: the clock report put the latest port register at 339.9 ps at SS (at most
+350 ps) and the port registers within -35.6 to +5.8 ps of the mean arrival (334.1 ps); SLVT 3.1% and RVT 52.1% of
+cells; the views, spares and scan chains passed, and each fault target was rejected. The project's utilization check
+read 8,641.1 um2 of cells (57.9%, 58.4% with the taps).
+
+The hold ECO at 4daf5c7 found the 132 endpoints below its 10.5 ps target that trial ``hold-4`` found, took 133 cells
+to a slower twin (hold at FF +6.0 ps), left ``u_scatter.read_occupied_stage_q[0]/SI`` without a buffer (its net
+``_06306_`` has 3.5 ps of setup at its driver) and took that scan input's capture flop to LVT and then RVT (hold at FF
+8.54 and 11.08 ps, 11.3 ps of setup left at its D pin), then put 9 hold buffers in and routed 18 nets again with no
+violation (22 nets changed, 4 of them not asked for; wire guard passed). It took 68 minutes. Its timer read setup
+-548.5 ps right after the buffers went in, as in trial ``hold-5``, and +2.5 ps at its end; the final stage's new
+extraction read setup +2.5 ps, hold +20.9 ps at SS and +10.1 ps at FF.
+
+The hold ECO's sign-off: ``SIGNOFF OPEN upupa_rvb-eco (not signed off): 31 passed; open: rebuilt; not applicable:
+antenna, levels``, with ``signoff/pending`` as at 6fabad4, which took out the row for the ECO's setup miss.
+
+* slack: setup +2.5 ps at SS (``u_feature_fetch.lanes[0].staged[136]`` to the same skid gate's enable), hold +20.9 ps
+  at SS, +17.7 ps at TT and +9.96 ps at FF (``u_parser.origin_x[0]`` to ``u_quantizer0.difference_x[1]``).
+* goals: hold 9.96 ps against the configuration's 6 ps; frozen: no change of logic, placement, clock tree, pins, pin
+  order or outline.
+* electrical, clocks, routing, lvs, drc, ir, power and the rest passed as on the frozen design; rebuilt open, as
+  listed.
+
+The project's checks on the ECO's layout passed, each fault target was rejected, and the clock report read the frozen
+design's figures (latest port register 339.9 ps at SS).
+
+The two items that the clean checkouts of 8eb38ea failed are met in this run: no short (routing 6 of 6 and LVS 7 of 7
+in both configurations), and setup at SS after the hold ECO +2.5 ps.

@@ -43,6 +43,10 @@ spare-4   2e4f74b  GDS, sign-off   +3.1     0          +22.8 / -0.9     0       
 spare-5   (tree)   global route    +7.4     0          +19.9 / +10.0    0         n/a   n/r
 full-15   8eb38ea  ECO stage       -0.0     -0.0       +20.9 / +0.7     0         1     n/r
 spare-6   f01ec13  GDS, sign-off   +2.5     0          +20.9 / +3.2     n/a       0     n/r
+spare-7   818cf73  second ECO      +2.5     0          +20.9 / +3.2     n/a       1     n/r
+hold-4    f608220  hold ECO        -14.6    n/r        +20.9 / +10.5    n/a       0     n/r
+hold-5    17a661e  hold ECO        +2.5     0          +20.9 / +5.95    n/a       0     n/r
+full-16   818cf73  hold ECO, s-o   +2.5     0          +20.9 / +9.96    n/a       0     8,807, 58.4%
 ========= ======== =============== ======== ========== ================ ========= ===== ======================
 
 Records:
@@ -55,7 +59,7 @@ Records:
 * ``closure_2.rst``: the trials ``cts-1``, ``cts-2`` (port registers and their leaves, to global route on ``full-7``'s placement), ``pdn-1`` (the M5 strap pair, to global route) and ``vt-4``, ``vt-5`` (Vt stages on routed databases), and the runs ``full-8`` to ``full-12``.
 * ``closure_3.rst``: the trial ``eco-6`` (setup sizing in the ECO stage, on ``full-10``'s routed database) and the run ``full-13``, release 1.1.
 * ``spares.rst``: spare cells in the base flow, the trials ``spare-1`` to ``spare-5`` and the CTS experiments on the spare flops' clocking.
-* ``clean_run.rst``: the run ``full-15`` of 8eb38ea from a clean checkout, the routing short that it left under the M5 strap pair at x = 146.4 um, the hold ECO's setup miss at a skid gate's enable, and the trial ``spare-6``.
+* ``clean_run.rst``: the run ``full-15`` of 8eb38ea from a clean checkout, the routing short that it left under the M5 strap pair at x = 146.4 um, the hold ECO's setup miss at a skid gate's enable, the trials ``spare-6``, ``spare-7`` (the second ECO round), ``hold-4`` (the setup miss reproduced and its cause) and ``hold-5`` (the hold ECO's setup guard), and the run ``full-16``.
 * ``hold_eco.rst``: the hold ECO on release 1.1's final database, the trials ``hold-1`` to ``hold-3``, the cause of trial ``eco-5``'s open clock trunk, and the run ``full-14``, release 1.2.
 
 ``full-4``: slack from its sign-off run, after the Vt repair of e2a012c (the path-based version); it ran at the lowest priority beside ``full-6``. ``full-1`` and ``leaf-1``: slack and area are at global route, DRC is the detailed router's count when the stage stopped. ``full-3`` and ``full-6``: as ``full-2``, but slack from the sign-off run (``full-6``: the flow's own extraction read +5.6 ps), with area from the project's utilization check (``full-6`` ran from ebff16e up to detailed routing and from 088dd4b after it) and TNS from the sign-off run (``full-3``: -1.09 ns over 68 endpoints). ``full-2``: slack is extracted at the final database, DRC is the router's count, and area is the sign-off figure without fill (the stage report counts fill: 19,031.8 um2).
@@ -71,5 +75,7 @@ Records:
 ``spare-1`` to ``spare-5``: working folders with ``full-14``'s build copied up to global placement (``spare-3`` to ``spare-5``: up to ``spare-2``'s stitched placement; ``spare-5`` in a scratch folder, its two stages run by hand), ``make`` in a clone of the commit named with the copied stages' stamps renewed; ``spare-1``'s ECO stage from 4f8febf and its sign-off on a copy with the tie nets renamed, ``spare-2``'s ECO stage from c90499f; ``spare-4``'s ECO stage from 2e4f74b; slack and area of ``spare-1``, ``spare-2`` and ``spare-4`` from their sign-off runs (all failed, ``spares.rst``), ``spare-3`` and ``spare-5`` from their last stage report (``runs/spares.rst``).
 
 ``full-15``: fresh clone of 8eb38ea with an empty build folder, ``make signoff``, stopped during the ECO stage's reroute; slack from the leakage stage's report, DRC the detailed router's count (``clean_run.rst``). ``spare-6``: a copy of ``full-15``'s build folder up to the leakage stage, its ECO stage and later from the change committed after 8eb38ea (with a hold ECO guard that was not committed); slack and DRC from the sign-off run of its final database (SIGNOFF FAIL: slew and a stale pending row, ``clean_run.rst``).
+
+``spare-7``, ``hold-4`` and ``hold-5``: stages run by hand on trial ``spare-6``'s databases (``spare-7``: the second ECO round on its ECO database; ``hold-4`` and ``hold-5``: the hold ECO on its final database); slack from the stage's report (``spare-7``) or from the flow's timer on a new extraction of the stage's output (``hold-4``, ``hold-5``), DRC the router's count (``spare-7``: the marker at the moved cell's former place, which sign-off did not find). ``full-16``: ``make signoff`` at 818cf73 in ``full-15``'s build folder, redone from the ECO stage on, stopped during the hold ECO and continued at 4daf5c7 with the hold ECO, its sign-off and checks and a second sign-off of the frozen design; slack from the ECO's sign-off run, area from the project's utilization check with taps (``clean_run.rst``).
 
 n/r: not reported by the stage, which stopped at its own gate or, for the trials, not read.

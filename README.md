@@ -20,7 +20,7 @@ Release 1.2 is release 1.1 with a hold ECO on its final database (`eco/`), which
 
 ## Status
 
-**Main is ahead of the releases: its flow puts spare cells into the base layout, and release 1.3 is not made yet.** A stage after global placement (`flow/spares.tcl`) places 666 spare cells and 78 tie cells in 39 islands for metal-only ECOs, and `make check-spares` checks them on the final layout (`runs/spares.rst`). In trial spare-2 (from run full-14's global placement at 51eef74) the base with spares met setup (+2.9 ps) and hold (+3.2 ps at FF), routed clean and passed every sign-off check but three: the port-register skew (56.1 ps against 44.45 ps at SS), 7 pins over the slew limit (326.4 ps against 320 ps) and `rebuilt` (the committed views are still release 1.1's). The flow's ECO stage now buffers those far loads (318.9 ps in the flow's extraction on that database, not yet signed off). The clock tree's port step now lets the latest port register come to 328 ps where that brings the port registers closer to the mean. Allowed 335 ps (trial spare-4, routed and signed off) the port skew and every slew passed sign-off, which failed only hold at FF by 0.93 ps at one chain head (a spare flop behind scan_in[0]), and the project's clock report failed the latest port register at 357.8 ps against 350 ps. The flow's ECO stage now repairs hold up to its 3 ps margin, and the port step allows 328 ps, which read 332.5 ps at global route with the port registers inside the skew window (trial spare-5, not routed). These misses stand in `signoff/pending`. `make signoff` at 8eb38ea from clean checkouts also failed two items. One short on M2 between `_03565_` and `_48880_` (routing and LVS, both configurations) stood at the pins of a cell under the M5 VDD and VSS strap pair at x = 146.4 um, and detailed routing and the ECO stage's reroute each left it after 30 iterations (run full-15). The ECO stage now moves such a cell along its row off the pair and routes its nets again; on run full-15's databases that cleared it (trial spare-6): sign-off passed routing (6 of 6) and LVS (7 of 7), setup +2.5 ps at SS and hold +3.2 ps at FF, so the pending row for hold at FF is gone, and failed 9 pins over the slew limit at SS (worst 0.3302 ns against 0.32 ns) on the net that the second reroute lengthened, which now stands in `signoff/pending`; drc passed too (28 passed in all, `rebuilt` open as listed); the hold ECO and the project's checks on it had not finished. Setup at SS after the hold ECO missed by 14.6 ps at the enable of the clock gate `u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg`, with its cause not found; it stands in `signoff/pending` (`runs/clean_run.rst`). Release 1.2 stays the hand-off until a base with spares signs off.
+**Main is ahead of the releases: its flow puts spare cells into the base layout, and release 1.3 is not made yet.** A stage after global placement (`flow/spares.tcl`) places 666 spare cells and 78 tie cells in 39 islands for metal-only ECOs, and `make check-spares` checks them on the final layout (`runs/spares.rst`). Run full-16 (`runs/clean_run.rst`) is `make signoff` of main's flow in the build folder of run full-15 (a clean checkout of 8eb38ea), redone from the ECO stage on at 818cf73 through the frozen design's sign-off and its checks; the hold ECO and its checks and a second `signoff run` of the frozen design ran at 4daf5c7, and the hold ECO's `signoff run` at 6fabad4; the commits after 818cf73 change only the hold ECO, `signoff/pending` and records. The frozen design with spares gave **SIGNOFF OPEN** (30 passed; open: `rebuilt`, since the committed views are still releases 1.1 and 1.2's): setup +2.5 ps at SS, hold +20.9 ps at SS, +14.7 ps at TT and +3.2 ps at FF, the worst slew 0.3106 ns, port skew 35.6 ps at SS against 44.45 ps, routing, LVS and DRC clean, and every project check passed, the latest port register at 339.9 ps against 350 ps among them. The hold ECO on it gave **SIGNOFF OPEN** with its own configuration (31 passed, `frozen` and the 6 ps hold goal among them; open: `rebuilt`): setup +2.5 ps at SS, hold +20.9 ps at SS, +17.7 ps at TT and +9.96 ps at FF, with 135 cells to a slower twin and 9 hold buffers, and every project check passed on its layout. The two items that clean checkouts of 8eb38ea failed are met in this run: the M2 short between `_03565_` and `_48880_` under the M5 strap pair (the ECO stage moves the cell off the pair and routes its nets again, and a second ECO round on a new extraction repairs the slew that this reroute broke), and the hold ECO's setup miss at the enable of `u_feature_fetch.lanes[1].entries[1].u_skid_gate.u_icg` (its cause was the reroute of a setup-critical net for a hold buffer; the hold ECO now puts no buffer on a net whose driver has under 20 ps of setup). Release 1.2 stays the hand-off until release 1.3 is made.
 
 **Status: SIGNOFF PASS, release 1.2, run full-14 at commit 79aaea6.** Run full-14 is `make signoff` from a fresh clone: started at 90560bb with an empty build folder, stopped during detailed routing by a script of ours, and resumed from a fresh clone of 79aaea6 at the same path with the same build folder, with no change to the checkout from there on (`runs/release.rst`). The frozen design repeated run full-13 and gave **SIGNOFF PASS** (31 passed, record 21 of 21). The hold ECO gave **SIGNOFF PASS** with its own configuration (32 passed: frozen, rebuilt, the 6 ps hold goal and record among them), every project check passed on both layouts, and `signoff run signoff/upupa_rvb_eco.toml --release` in the same folder gave **SIGNOFF PASS**. The ECO took hold at FF from +2.7 to +9.95 ps, and setup from +3.3 to +2.6 ps (`runs/hold_eco.rst`).
 
@@ -64,11 +64,12 @@ Closed:
 * Murphi models of the merge-window protocol (`make model`), with ten seeded faults that each fail.
 * Python reference model and case generator, and the self-checking testbench of twelve runs; all pass on the RTL, with every RTL assertion live in `make bench-assert`, and on the synthesized and the final netlist (`signoff` gatesim).
 * Full RTL of every unit, frozen at e5d78b5; lines 100% and branches 99.6% covered, mutants 28 of 30 and 20 of 20.
-* Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves (the port registers' leaves left as built) and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage (Vt twins, then sized drivers or buffers with the touched nets routed again), final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
+* Constraints for the `func` and `shift` modes, and the flow from the RTL to GDS and the views in scripted stages: floorplan, pins, grid to M9 (M5 straps centred on M3 tracks), scan swap, placement, scan stitching (eight chains of 954 or 955 flops, put in leaf order after the clock tree), clock tree with leaf clustering, repeaters at long leaves (the port registers' leaves left as built) and the delay buffers taken off the port registers' paths chosen by their arrival against the mean, global routing with slew repair before and after timing repair, detailed routing, Vt repair and leakage recovery by the slack at every pin, the ECO stage (Vt twins, then sized drivers or buffers with the touched nets routed again, and a cell at a leftover routing violation moved off the M5 strap pair above it), a second ECO round on a new extraction of the first round's database, final database, GDS and views (`views/`, compared by sign-off's `[[rebuilt]]`).
 * Sign-off and release 1.1: the `signoff run` of run full-13 passed every check in both modes at every corner, with no pending row (`signoff/pending` holds none).
-* Hold ECO and release 1.2 (`eco/`, `runs/hold_eco.rst`): slower Vt twins and hold buffers on release 1.1's final database, the touched nets routed again with the clock rule off and a wire guard after the reroute, its own sign-off configuration (`signoff/upupa_rvb_eco.toml`, `[frozen]` and a 6 ps hold goal) and views (`eco/views/`). Hold at FF rose from +2.7 to +9.95 ps.
+* Hold ECO and release 1.2 (`eco/`, `runs/hold_eco.rst`): slower Vt twins and hold buffers on the frozen design's final database, no buffer on a net whose driver has under 20 ps of setup (the endpoint's capture flop takes slower twins instead, down to 3 ps of setup at the flop; `runs/clean_run.rst`), the touched nets routed again with the clock rule off and a wire guard after the reroute, its own sign-off configuration (`signoff/upupa_rvb_eco.toml`, `[frozen]` and a 6 ps hold goal) and views (`eco/views/`). Release 1.2, made before the setup guard, took hold at FF from +2.7 to +9.95 ps.
 * Spare cells in the base flow (`flow/spares.tcl`, `runs/spares.rst`): logic islands at the medians of 24 equal-count cell groups, edge islands by cover of the rows, 14 types with the flops clocked and scan-stitched, the 37 um distance rule derived in the specification, the island table (`make spare-table`) and `make check-spares` with its fault target, both passing on trial spare-2 and each fault rejected.
-* The flow's own ECO stage takes the hold ECO's reroute fix (the clock rule off untouched nets, the DRT-1231 restart and the wire guard, from one procedure in `flow/reroute.tcl`), repairs hold misses that the Vt twins leave, and buffers far loads over the slew limit. The GDS and views recipes come from one definition for both layouts, and the wire-guard fault target runs on either.
+* The flow's own ECO stage takes the hold ECO's reroute fix (the clock rule off untouched nets, the DRT-1231 restart and the wire guard, from one procedure in `flow/reroute.tcl`), repairs hold misses that the Vt twins leave, and buffers far loads over the slew limit. A second round (`5_5_eco2`, the same script) times the first round's rerouted wires from a new extraction, takes Vt twins for what they break, reroutes only for what the twins leave, and does not route the first round's leftover violations again. The GDS and views recipes come from one definition for both layouts, and the wire-guard fault target runs on either.
+* The two sign-off items that clean checkouts of 8eb38ea failed, met in run full-16 (`runs/clean_run.rst`): the M2 short under the M5 strap pair at x = 146.4 um (routing and LVS pass in both configurations), and the hold ECO's setup miss at a skid gate's enable, whose cause was the reroute of that path's first net for a hold buffer at a scan input (setup +2.5 ps at SS after the ECO).
 * The cause of trial eco-5's open clock trunk: the detailed router reads routed wires back without their rule and taper marks, finds the clock trunk's double spacing broken at pin access shapes, and reroutes the trunk's driver end, dropping 34 um of M6 (`runs/hold_eco.rst`).
 * The project's own checks on the final layout (`make checks`): four-state simulation, scan shift through all eight chains, the clock report (latest port register 324.0 ps, port registers within 5% of the period of the mean, clock-pin slew at TT), Vt mix, utilization and the views against the outline, pin sides and port budgets, each shown failing on a faulty input.
 
@@ -76,8 +77,9 @@ Open and weak points:
 
 * The worst signal slew is 0.3198 ns against 0.32 ns and setup +2.6 ps in release 1.2 (+3.3 ps in 1.1; estimates), so a small change of the layout can break either. Release 1.1's hold at FF is +2.7 ps, which the SoC's flat timing may not keep; release 1.2 has +9.95 ps (estimates).
 * The hold ECO's reroute moved the access stack of the clock port buffer's output net (`clknet_port14675`) by 36 nm even with the clock rule off, which cost 0.7 ps of setup on a path through its two branches; why the router redoes that access was not found. The hold margin inside the SoC was not measured, and why the flow's timer reads hold at the quantizer's column registers 2 ps better than sign-off was not traced.
-* Release 1.3 (spares, with the hold ECO on top) is not made. The base with spares misses the port-register skew (56.1 ps against 44.45 ps at SS in trial spare-2): the tree came out about 10 ps deeper, and the port step can only take delay buffers off, which left the ingress port registers 51 ps early. Clocking the spare flops from buffers of their own after the tree made it worse (trial spare-3). With the port step's allowance at 335 ps (trial spare-4) sign-off's port skew passed on the final layout, and the latest port register came to 357.8 ps against the specification's 350 ps; the port registers' spread widened by 16 ps from global route to the final layout. At 328 ps (trial spare-5) the latest read 332.5 ps at global route with 8.4 ps left in the skew window and 0.5 ps of clock-pin slew; the same widening would take the earliest port register just outside the window. It was not routed. The slew fix and the hold repair in the ECO stage are judged by the flow's extraction only, and the hold ECO has not completed on a base with spares.
-* The ECO stage's move of a cell off a strap pair is judged by one trial (spare-6), whose routing and LVS passed sign-off; it reroutes after the stage's slew repair, and in that trial left 9 pins over the slew limit at SS (0.3302 ns). A full `make signoff` of main's flow with it has not run. After the move the router's report still named the short at the cell's former place, where neither net has a wire, so the stage's gate reads one routing violation where sign-off finds none. What took the hold ECO's setup 14.6 ps below zero at a skid gate's enable, the frozen design's worst setup endpoint before the ECO stage, was not found.
+* Release 1.3 (spares, with the hold ECO on top) is not made, and its views are not committed, so sign-off's `rebuilt` stays open. The base with spares missed the port-register skew in trial spare-2 (56.1 ps against 44.45 ps at SS) and the latest port register in trial spare-4 (357.8 ps against 350 ps); the port step's allowance of 328 ps comes from those trials (`runs/spares.rst`), and run full-16 is the one routed run with it: 35.6 ps of skew and 339.9 ps at the latest port register, with the port registers' spread from global route to the final layout not measured there. The slew and hold repairs of the ECO stages are judged by the flow's extraction; on run full-16's final database it read setup and hold at SS and FF as sign-off did, to 0.1 ps, and no pin over the slew limit, as sign-off found.
+* Run full-16 reused run full-15's stages up to the leakage stage, whose inputs had not changed, and ran across several commits (818cf73 to 6fabad4, which change only the hold ECO, `signoff/pending` and records after 818cf73). `make signoff` of main from a clean checkout with an empty build folder has not run end to end since 8eb38ea.
+* The ECO stage's move of a cell off a strap pair has run on one set of inputs, run full-15's databases (trial spare-6 and run full-16, which repeated it); sign-off's routing and LVS passed both. After the move the router's report still names the short at the cell's former place, where neither net has a wire, so the ECO stages' gates read one routing violation where sign-off finds none. The second ECO round's own reroute, for misses that Vt twins leave, has not run on any database: in run full-16 one SLVT twin cleared its 9 slew pins. The hold ECO's setup guard and the capture flop's twins have run on one database (trial hold-5 and run full-16 share it), and the guard's 20 ps comes from one case, a reroute that cost 18 ps; the ECO took 68 to 80 minutes on this machine, about 50 of them in its search for endpoints. Right after its buffers go in, before they are legalized, the hold ECO's timer read setup -548.5 ps in trial hold-5 and in run full-16, and +2.5 ps after the full update at its end; that first reading was not traced.
 * In the slow view the egress outputs meet their budget up to 27.9 fF (bev_tkeep) and 31.4 fF (bev_tdata) against the budget's 10 fF (`doc/integration.rst`). The SoC's real egress loads were not checked.
 * Leakage recovery started from the database after the Vt repair at -2.1 ps of setup, not from a timing-clean one, and kept -2.1 ps as its limit; the ECO stage closed the path afterwards.
 * TT cell leakage after recovery is 53.96 uW, against 50.91 uW in run full-9 (SLVT 3.6% against 3.2%). Where the difference comes from was not studied.
@@ -101,6 +103,6 @@ The test command is `bash .ci/run`, which runs `make ci`: the assertion bench, `
 | `make spare-table SPARE_RUN=name` | writes the island table `doc/spare_islands.rst` from the final layout |
 | `make signoff` | rebuilds everything from the RTL through the views and the hold ECO, then the full `signoff` run of each configuration and the own checks on each layout; `RECORD=1` renews `runs/signoff.csv` |
 
-`build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes. A flow gate (global route within 20 ps of setup, no routing violation left) writes `reports/STAGE.gate.txt` and lets the flow go on to GDS; `FLOW_GATE=strict` stops on a miss instead. The ECO stage routes again the nets that detailed routing left with violations and the nets of cells that it added or sized for slew and setup misses; `make ECO_REROUTE=0` keeps it to Vt twins. `make check-views` compares the hand-off views with the outline and port budgets.
+`build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes. A flow gate (global route within 20 ps of setup, no routing violation left) writes `reports/STAGE.gate.txt` and lets the flow go on to GDS; `FLOW_GATE=strict` stops on a miss instead. The ECO stage routes again the nets that detailed routing left with violations and the nets of cells that it added or sized for slew and setup misses; `make ECO_REROUTE=0` keeps it to Vt twins. A second ECO round (`5_5_eco2`) runs the same script on a new extraction of the first round's database, and the final stage reads its result. `make check-views` compares the hand-off views with the outline and port budgets.
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, and `rumur` for the protocol models.
