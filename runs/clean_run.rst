@@ -77,7 +77,8 @@ The trial's full sign-off of the frozen configuration (``make signoff``, its ``s
   The check failed only on the pending row for hold at FF, under which nothing failed; the row is removed.
 * electrical: 9 pins over the 0.32 ns slew limit at SS in both modes, the worst 0.3302 ns at ``_94395_/A1`` and
   ``_92865_/B2``. Both are loads of ``_03565_``, one of the nets that the second reroute routed again after the move,
-  and the ECO stage's slew repair runs before that reroute. This stands in ``signoff/pending``.
+  and the ECO stage's slew repair ran before that reroute. The second ECO round of trial ``spare-7`` and run
+  ``full-16`` (below) repairs it.
 * rebuilt: open, as listed (the committed views are releases 1.1 and 1.2's).
 
 The trial's own run was stopped before its hold ECO, the ECO's sign-off and the project's checks on its layout.
@@ -161,6 +162,11 @@ scan input under the ECO configuration's 6 ps goal. That run was stopped; the ca
 ``signoff run`` of the frozen design with the pending list of 191cf03. The ECO configuration's ``signoff run`` ran at
 6fabad4, whose pending list no longer has the row for the ECO's setup miss (a first start at 4daf5c7, with that row
 still listed, was stopped after two minutes).
+
+.. image:: images/full-16_routed.png
+
+*Final layout of run full-16 (the frozen design), drawn by ``flow/picture.py`` from ``make route``: SRAM macros in
+blue with their pin channels hatched, standard cells grey, spare islands magenta, pins red.*
 
 The frozen design: ``SIGNOFF OPEN upupa_rvb (not signed off): 30 passed; open: rebuilt; not applicable: frozen,
 antenna, levels``.
